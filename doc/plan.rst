@@ -1,0 +1,481 @@
+BENCH-DFA plan
+==============
+
+BENCH-DFA is the regular-expression cluster of the payload spine. It holds
+eight identical DFA engines (``dfa_engine``, instances ``u_engine0`` to
+``u_engine7``) and a shared top (``dfa_cluster``) in ASAP7 at 900 MHz
+(1111 ps). The chip chains four clusters. Each engine runs one compiled rule
+group of up to 1,024 states over eight interleaved flow contexts and scans one
+byte per cycle, so a cluster scans 8 bytes x 900 MHz = 57.6 Gb/s.
+
+Ports, formats, ordering, latencies and reset behaviour are specified in
+doc/interface.rst. This plan adds the implementation: pipeline timing,
+clocking, floorplan, power, budgets and verification. The buses of the top
+are planned in doc/bus_plan.rst.
+
+Engine
+------
+
+An engine holds three 256 x 128 single-port SRAMs (``fakeram_256x128``
+behind the wrapper ``sram_256x128``). ``u_ptr`` holds the pointer table,
+``u_range_even`` and ``u_range_odd`` hold the range words. The packing and the
+even/odd interleave are taken from "An efficient sparse matrix format for
+accelerating regular expression matching on field-programmable gate arrays"
+(section 3, memory packing, index table and interleaved memories). One read of
+both banks covers any row of up to seven ranges. Longer rows take further
+passes through the loop with the same byte.
+
+The state loop has eight stages, and every stage ends in a register. No SRAM
+output reaches another SRAM's address without a register between them.
+
+.. list-table:: State loop
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Stage
+     - Work
+     - Slow-corner path into the stage's register (estimate)
+   * - L0 issue
+     - round robin picks a ready context, its state, byte and pass are
+       registered
+     - scheduler flop, context mux, about 400 ps
+   * - L1 pointer read
+     - ``u_ptr`` samples ``s[9:2]``
+     - flop 95 ps, wire to the macro row 70 ps, address setup 55 ps
+   * - L2 entry
+     - entry ``s[1:0]`` is selected and registered
+     - SRAM read 240 ps, 4:1 select 50 ps, setup 30 ps
+   * - L3 range read
+     - both banks sample words ``w+2p`` and ``w+2p+1``
+     - flop 95 ps, 9-bit add and bank pick 150 ps, wire 50 ps, setup 55 ps
+   * - L4 order
+     - the two words are registered in row order
+     - SRAM read 240 ps, 2:1 swap on the bank flag 40 ps, setup 30 ps
+   * - L5 compare
+     - twelve comparators ``b <= upper``, masked to the row's window
+     - flop 95 ps, compare and mask 180 ps, setup 30 ps
+   * - L6 select
+     - first hit, default or another pass
+     - flop 95 ps, 12-way priority and target mux 250 ps, setup 30 ps
+   * - L7 write back
+     - next state, byte or pass, and a match record into the match queue
+     - flop 95 ps, store and queue write enables 200 ps, wire 60 ps
+
+Every path must close at the slow corner with 5% OCV, 35 ps uncertainty and
+at least 5% of the period to spare at placement, so the target is 1020 ps.
+The SRAM read is 218 ps in the macro's view. That view is typical only, so
+the constraints derate the macro by 10% (240 ps), and every figure that rests
+on it is an estimate. The figures above are our estimates before synthesis,
+and the timing records in runs/ hold the measured paths.
+
+The macro's address, enable and write-data pins need 50 ps of hold, which a
+flop next to the macro can't give at the fast corner. We expect delay cells
+on those pins (400 to 800 per engine, estimate), inside the engine's cell
+budget.
+
+The context store, scheduler, match queue and credit port are specified in
+doc/interface.rst. The match queue has ten entries, so a record written at L7
+never costs an issue slot while ``match_ready`` is high. A context issues only
+while the free entries exceed the lookups in the loop, and an error record
+follows the stricter rule given there, so no record is ever lost.
+
+Cluster top
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Work
+   * - Ingress
+     - registers ``west_*``, compares the tag's cluster field with
+       ``cluster_id`` and decodes the target engine
+   * - Column taps
+     - one per column, loaded from the spine bus, each driving ``chunk_*``
+       to engines *j* and *j*\+4 with a valid for each
+   * - Pass-through
+     - ingress, P1, P2 and the egress register carry all 177 bits to
+       ``east_*``
+   * - Match merger
+     - stations M0 to M3 with two-entry FIFOs and registered ready, M3 with a
+       skid buffer on ``match_ready``, the top inserts cluster and engine
+       numbers
+   * - Credit return
+     - column collectors fill the own lane, three registers forward the
+       other lanes
+   * - Reset pipeline
+     - ``rst_n`` registered at the west end and once more at each column
+
+The three fixed latencies (4, 4 and at most 5 cycles) and the stations that
+set them are counted in doc/bus_plan.rst.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - Corners
+   * - ``func``
+     - 1111 ps
+     - 0
+     - setup at SS 0.63 V 100 C, hold at SS and FF, 5% OCV
+   * - ``scan_shift``
+     - 10 ns
+     - 1
+     - as ``func``
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. ``clk``
+enters on the west edge inside the spine. The top's tree has its root at the
+spine's centre and a balanced trunk west and east to the four column centres.
+Each column branch feeds the column's tap, station and collector registers and
+the clock pins of its two engines. The engine pins are driven early by the
+engine's own insertion delay, taken from its timing views. The registers on
+the west and east ports must lie within the clock check's window of the mean
+arrival.
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``. They gate the
+context-store slots, the tap and station registers, the match FIFOs and the
+SRAM write data. In ``scan_shift`` every gate is open through its test enable.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, so every register resets
+synchronously and scan needs no asynchronous flop (the ASAP7 scan flops have
+none). A register behind a closed clock gate would miss a synchronous reset,
+so every ``clock_gate`` opens while its local reset is asserted. This also
+clears an unknown enable at power-up. The reset pipeline is planned in
+doc/bus_plan.rst, and the required low time, the outputs during reset and the
+first accepting edge are specified in doc/interface.rst.
+
+Scan
+----
+
+Full scan uses SDFH flops, which have only an inverting output, so a chain
+may invert. The engine has one chain. The cluster has eight, and chain *k*
+runs from ``scan_in[k]`` through a segment of top registers and then through
+``u_engine``\ *k*. The top holds about 2,200 flops (estimate), so each top
+segment is about 280 flops long and the chains stay balanced. Chains are
+stitched by location after the first global placement.
+
+Floorplan
+---------
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine is drawn in the south-row orientation with the spine to its north.
+The width is set by the macro row.
+
+.. list-table:: Engine width
+   :header-rows: 1
+
+   * - Item
+     - um
+   * - ``u_range_even`` (mirrored, pins east), at the core's west edge
+     - 16.72
+   * - compare channel, rows 15.93 um between 0.54-um halos
+     - 17.01
+   * - ``u_range_odd`` (pins west)
+     - 16.72
+   * - decode channel, rows 14.04 um between 0.54-um halos
+     - 15.12
+   * - ``u_ptr`` (pins west, facing the decode channel), at the core's east
+       edge
+     - 16.72
+   * - core width
+     - 82.29
+   * - core margin, 0.54 um each side
+     - 1.08
+   * - engine width
+     - 83.37
+
+The router leaves rows under 14 um beside a macro without well taps, so every
+channel beside a macro is either 0 or at least 14 um of rows. The outer edges
+of ``u_range_even`` and ``u_ptr`` sit on the core edge (a channel of 0).
+Widths are multiples of the 0.054-um site.
+
+The height comes from 54% starting utilization of cells and macros over the
+core. The cell area is estimated from the requirements' 20,000 cells.
+
+.. list-table:: Engine cell area (estimate)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Area each (um2)
+     - Area (um2)
+   * - scan flops (SDFHx1, 1.35 x 0.27 um)
+     - 4,416
+     - 0.3645
+     - 1,610
+   * - clock gates (ICGx1)
+     - 120
+     - 0.2624
+     - 31
+   * - other logic, average 5.35 sites
+     - 15,464
+     - 0.078
+     - 1,206
+   * - total
+     - 20,000
+     - 0.142 average
+     - 2,847
+
+The flop count is built up from the ports' input register (171), eight
+contexts of two 166-bit chunk slots plus state, byte and pass (2,840), the
+loop registers (620), the match queue (560), the table write path (140) and
+the credit port and counters (85).
+
+The three macros take 3 x 16.72 x 84 = 4,213 um2. At 54% the core needs
+(4,213 + 2,847) / 0.54 = 13,076 um2, so the core is 159.03 um tall (589 rows
+of 0.27 um) and the engine is 83.37 x 160.11 um, an aspect of 1:1.92. The
+macros stand flush with the core's south edge, and M5 and M6 run over them
+(they block M1 to M4). The context store, scheduler, port registers and match
+queue fill the north half.
+
+All functional pins lie on the north edge on M5 (M3 beside it if needed), in
+one order for all eight instances: ``chunk_*`` in the middle with ``clk`` at
+the centre, ``match_*`` and ``credit_*`` to the east, ``rst_n`` and ``scan_*``
+to the west. The 240 pins at a 0.192-um pitch (every fourth M5 track) take
+about 46 um of the 83.37-um edge. The first synthesis gives the measured cell
+area, the outline is derived again from it, and runs/ records both.
+
+Cluster outline
+~~~~~~~~~~~~~~~
+
+The engines stand in two rows of four, with the north row mirrored about x
+(MX) so both rows face the west-east spine. MX keeps the x order of the pins,
+so the north and south engines of a column meet the same tap wires.
+
+.. list-table:: Cluster outline
+   :header-rows: 1
+
+   * - Item
+     - um
+   * - 4 engine widths
+     - 333.48
+   * - 3 column channels of 4 um
+     - 12.00
+   * - 2 edge margins of 4 um
+     - 8.00
+   * - die width
+     - 353.48
+   * - 2 engine heights
+     - 320.22
+   * - spine (89 rows)
+     - 24.03
+   * - 2 edge margins of 4 um
+     - 8.00
+   * - die height
+     - 352.25
+
+Plain channels, between columns and at the die edge, must be at most 12 um
+wide, and we plan 4 um. They carry no rows, because every top cell stands in
+the spine, so no channel needs taps. The column centres lie at x = 45.7,
+133.1, 220.4 and 307.8 um.
+
+The spine height comes from its horizontal routing. M2 is taken by rails and
+pin access and M7 is vertical, so the long wires run on M4 (0.048-um pitch)
+and M6 (0.064-um pitch), 36.46 tracks per um. With the router's 25% derating
+that is 27.34 tracks per um. A cut crosses about 300 long wires
+(doc/bus_plan.rst), which at 70% use needs 15.7 um. The spine's own cells
+keep about half of M4 for their local nets, which raises it to 21.9 um, so
+we plan 24.03 um (89 rows, 657 derated tracks). This is an estimate, and the
+first global route of the cluster and its congestion map in runs/ fix it.
+
+The west and east ports sit at the spine's ends on M4 and M6. The column
+stations (tap, match station, credit collector) stand at each column's
+centre, P1 beside the column 3 tap, and P2, the egress and M3 at the east end.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Engine
+     - Top
+   * - M1, M2
+     - V, H
+     - rails and cell access
+     - rails and cell access in the spine
+   * - M3 to M6
+     - V, H, V, H
+     - signals, M5 and M6 straps, supply pins on M6
+     - signals in the spine only
+   * - M7
+     - V
+     - not used
+     - straps to the engines' M6 pins, vertical signals in the spine
+   * - M8, M9
+     - H, V
+     - not used
+     - power only, bumps on M9
+
+No top signal crosses an engine. Any feedthrough would have to be identical in
+all eight instances, and the bus plan needs none.
+
+Power grid and IR drop
+----------------------
+
+The engine grid has M1 and M2 rails, M5 and M6 straps, and M5 straps over
+each SRAM's M4 supply stripes. Its supply pins are the M6 straps. The top
+puts M7 straps over the engines onto those pins and carries them up through
+M8 and M9. The IR analysis feeds the grid at bumps on M9 at a pitch of 40 um
+or less, never at every strap.
+
+Static IR drop may be 3% per rail, and the two levels' drops add, so it is
+split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - Measured from
+     - Load
+   * - engine
+     - 1.0%
+     - its M6 supply pins
+     - cells from the workload activity, 3.5 mW for each SRAM
+   * - top
+     - 2.0%
+     - the M9 bumps
+     - the engines' pins and the spine's cells
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+The engine is planned at 20,000 cells and the top at 14,000, so the cluster
+places about 174,000 cells and 24 macros. The locked ceilings are twice the
+estimates (40,000 and 28,000). SLVT cells may be at most 28% of the cells of
+each level. The loop estimates above leave over half the period spare, so we
+expect few SLVT cells outside the SRAM read paths. The share is counted from
+the routed netlist.
+
+``CONTEXTS`` is a constant of ``dfa_pkg`` (the hardened engine takes no
+parameter override) and may be 8 to 12. Below 8 the engine misses one byte
+per cycle. We synthesize the engine at 8 and at 12, interpolate the cell
+count linearly, and set the value from 8 to 12 that comes nearest 20,000
+cells. Each context adds about 355 flops and their enables and read muxes
+(about 700 cells, estimate). If no value comes near, the planned size is
+corrected instead. Contexts beyond eight serve the function. While some
+contexts make extra passes on long rows or wait for their next chunk, the
+others keep all eight loop slots busy. The run records in runs/ hold the
+synthesized counts and the value chosen.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are given as the external delay at the port in ``func``. In
+``scan_shift`` every port of both levels has 40% of the 10-ns period.
+
+.. list-table:: Engine
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Budget
+   * - ``chunk_*``, ``rst_n``, ``scan_in``
+     - in
+     - 555 ps
+   * - ``match_ready``, ``credit_ready``
+     - in
+     - 667 ps
+   * - ``match_valid``, ``match_data``, ``credit_valid``,
+       ``credit_context``, ``scan_out``
+     - out
+     - 555 ps
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Budget
+   * - ``west_*``, ``east_credit``, ``rst_n``, ``cluster_id``,
+       ``scan_en``, ``scan_in``
+     - in
+     - 445 ps
+   * - ``east_*``, ``west_credit``, ``scan_out``
+     - out
+     - 445 ps
+   * - ``match_ready``
+     - in
+     - 555 ps
+   * - ``match_valid``, ``match_data``
+     - out
+     - 555 ps
+
+The engine's budgets hold in all eight placements because every engine's
+ports face the spine at the same x offset in its column (the north engines are
+mirrored about x), and the taps and stations stand at the column centre. The
+wires between a station and its two engines are therefore short and alike,
+under 30 um, and take about 180 ps of a 555-ps budget at the slow corner
+(estimate). Flat timing across both levels confirms the top's side.
+
+Verification
+------------
+
+The specification (doc/interface.rst) and a reference model come before the
+RTL. The model predicts every record, credit and pass-through transfer, and
+the self-checking cluster testbench compares against it. The testbench is
+written from the specification, not from the RTL.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - sustained traffic to all engines with at least one match per chunk and
+       ``match_ready`` high, must report 57.6 Gb/s, gives the activity for
+       power
+   * - ``+test=random``
+     - random chunks, tables, errors and back-pressure against the model
+   * - ``+test=tables``
+     - table writes with bubbles, back-to-back writes, traffic to other
+       engines unaffected
+   * - ``+test=backpressure``
+     - ``match_ready`` low for long stretches, no record lost, fair shares
+   * - ``+test=errors``
+     - every error code with the queue near full and lookups in flight,
+       drop count, directed case of the error-and-issue collision
+   * - ``+test=reset``
+     - reset in mid-traffic with full stores and FIFOs, nothing stale after
+       it, transfers in the first accepting cycle
+   * - ``+test=latency``
+     - the three latencies in cycles, for every engine
+   * - ``+test=accept_all``
+     - an accept on every byte, reports its throughput
+   * - ``+test=long_rows``
+     - rows of many passes on some contexts, reports throughput
+
+The sign-off command runs the testbench on the RTL and on the netlists,
+measures coverage and runs mutants. It also checks equivalence, timing in
+both modes at both corners, electrical rules, placement, routing, the power
+grid, IR drop, DRC and LVS. Our own scripts cover the rest:
+
+- a scan shift simulation through every chain of both levels,
+- a four-state reset simulation of the netlist, in which no control output is
+  unknown after reset,
+- flat timing of the cluster with the engines' extracted parasitics, which
+  confirms the engine port budgets,
+- the floorplan target script (flow/check_floorplan), which checks aspect,
+  starting utilization, channel widths, pin sides, macro orientation and
+  routing layers, and the SLVT share.
+
+Figures in this plan are estimates until the first synthesis and placement.
+The measured values are recorded in runs/.
