@@ -1,0 +1,3 @@
+set stage_file $::env(RESULTS)/$::env(STAGE)
+write_def $stage_file.def
+write_db $stage_file.odb
