@@ -2,7 +2,7 @@
 package dfa_pkg;
 
   // SIZING
-  localparam int CONTEXTS      = 8;     // flow contexts per engine, 8 to 12
+  localparam int CONTEXTS      = 12;    // flow contexts per engine, set from the first synthesis
   localparam int CONTEXT_BITS  = 4;     // tag field width, contexts 0 to 15
   localparam int ENGINES       = 8;
   localparam int COLUMNS       = 4;

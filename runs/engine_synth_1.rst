@@ -44,14 +44,17 @@ the first one.
 Synthesis estimated the clock met in every case (20 ps to spare at 8
 contexts), before placement and without the scan flops.
 
-Diagnosis
----------
+Decision
+--------
 
 No value in the allowed range comes near the planned 20,000 cells. Each pair of
-contexts adds about 700 registers and 630 cells. The rule of the architecture
-note (Budgets) then asks for 12, the nearest value, and for the planned size to
-be corrected to about 12,300 cells. That choice belongs to the architects and is
-left open here. The placement runs below use 8, the package value.
+contexts adds about 700 registers and 630 cells. We set ``CONTEXTS`` to 12, the
+nearest value, and corrected the planned engine size in the plan to about
+12,300 synthesized cells. Contexts beyond eight keep the loop full while other
+contexts make extra passes on long rows or wait for chunks (review finding
+DR6), so they serve the function. Nothing was added or cut to move the count.
+
+The first placement (engine place 1) still used 8 contexts; later runs use 12.
 
 Not checked
 -----------
