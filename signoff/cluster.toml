@@ -1,0 +1,32 @@
+include = "signoff/cluster.limits.toml"
+design = "design.json"
+patience = 3.0
+
+[files]
+synth = "build/synth/cluster/netlist.v"
+def = "build/cluster/final.def"
+gds = "build/cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cluster_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/cluster_scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "dfa_engine"
+lef = "build/engine/views/dfa_engine.lef"
+gds = "build/engine/final.gds"
+lib = { slow = "build/engine/views/dfa_engine_slow.lib", typical = "build/engine/views/dfa_engine_typical.lib", fast = "build/engine/views/dfa_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"

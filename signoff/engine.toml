@@ -1,0 +1,51 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/synth/engine/netlist.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/engine_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["sdc/engine_scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after the floorplan"
+
+# PORT BUDGETS
+# The ready inputs come from the top's station arbiters, which start from the
+# engine's own registered valids, so they arrive later than the chunk fields.
+[[timing.port]]
+name = ["match_ready", "credit_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
