@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3.0
 
 [files]
-synth = "build/synth/cluster/netlist.v"
+synth = "build/cluster/synth/netlist.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
 

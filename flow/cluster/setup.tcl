@@ -1,0 +1,117 @@
+# TOOL HOOKS
+# The router's own commands behind generic steps, such as stage_checks, come from tools/.
+source $::env(PNR_HOOKS)
+
+# LIBRARIES
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set out $::env(CLUSTER_OUT)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_lef $::env(ENGINE_LEF)
+foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+}
+read_liberty $::env(ENGINE_LIB)
+
+# STAGE FILES
+proc load_stage {name} {
+    read_db $::out/$name.odb
+    set ::block [ord::get_db_block]
+    set ::dbu [$::block getDbUnitsPerMicron]
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db $::out/$name.odb
+    write_def $::out/$name.def
+}
+
+# CHECKS
+# Warnings of the constraint reader stop the flow, because a name that matches nothing only warns.
+proc read_constraints {} {
+    tee -variable text [list read_sdc $::env(CLUSTER_SDC)]
+    source $::platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set warnings [regexp -all -inline -line {^.*WARNING STA-.*$} $text]
+    if {[llength $warnings]} {
+        error "constraints: [join $warnings "; "]"
+    }
+}
+
+proc check_constraints {} {
+    tee -variable text {
+        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+            -multiple_clock -loops -generated_clocks
+    }
+    if {[string trim $text] ne ""} {
+        error "constraints leave paths untimed"
+    }
+}
+
+proc engines {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "dfa_engine"} { lappend found $inst }
+    }
+    if {[llength $found] != 8} { error "found [llength $found] dfa_engine instances, not 8" }
+    return $found
+}
+
+# Engines must be fixed, inside the die, apart from each other and in their row's orientation.
+proc check_engines {} {
+    set die [[ord::get_db_block] getDieArea]
+    set boxes {}
+    foreach inst [engines] {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM"} { error "$name is not fixed" }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "$name lies outside the die"
+        }
+        foreach other $boxes {
+            lassign $other other_name other_box
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name $box]
+        set north [expr {[$box yMin] > [$die yMax] / 2}]
+        set expected [expr {$north ? "MX" : "R0"}]
+        if {[$inst getOrient] ne $expected} { error "$name is [$inst getOrient], not $expected" }
+    }
+}
+
+# SPINE AND PINS
+proc spine_box {} {
+    foreach region [[ord::get_db_block] getRegions] {
+        if {[$region getName] eq "spine"} { return [lindex [$region getBoundaries] 0] }
+    }
+    error "no spine region"
+}
+
+# West and east ports stay within the spine's height on M4 and M6.
+proc place_spine_pins {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spine [spine_box]
+    set range [format "%.3f-%.3f" [expr {double([$spine yMin]) / $dbu}] [expr {double([$spine yMax]) / $dbu}]]
+    set west [lmap port [get_ports {west_* clk rst_n cluster_id* scan_*}] { get_full_name $port }]
+    set east [lmap port [get_ports {east_* match_*}] { get_full_name $port }]
+    set_io_pin_constraint -pin_names $west -region left:$range
+    set_io_pin_constraint -pin_names $east -region right:$range
+    place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+}
+
+# ROUTING AND REPAIR SETTINGS
+proc set_layout_rules {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_dont_use $::env(DONT_USE)
+}

@@ -1,0 +1,60 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift holds scan_en high, which selects the scan inputs of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {match_valid match_data[*]}]
+
+# PORT BUDGETS
+# Every port gets 40% of the shift period (4000 ps).
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget [expr {0.4 * 10000}]
+
+# west ingress and credit return
+set west_inputs [get_ports {west_valid west_data[*] west_tag[*]}]
+set_input_delay {*}$outside -max $port_budget $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max $port_budget [get_ports {west_credit[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {west_credit[*]}]
+
+# east pass-through and credit entry
+set east_outputs [get_ports {east_valid east_data[*] east_tag[*]}]
+set_output_delay {*}$outside -max $port_budget $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
+set_input_delay {*}$outside -max $port_budget [get_ports {east_credit[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {east_credit[*]}]
+
+# match stream to the aggregator
+set_output_delay {*}$outside -max $port_budget [get_ports {match_valid match_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {match_valid match_data[*]}]
+set_input_delay {*}$outside -max $port_budget [get_ports match_ready]
+set_input_delay {*}$outside -min 0 [get_ports match_ready]
+
+# static and reset inputs
+set control_inputs [get_ports {cluster_id[*] rst_n}]
+set_input_delay {*}$outside -max $port_budget $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $port_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
