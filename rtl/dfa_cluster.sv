@@ -64,7 +64,7 @@ module dfa_cluster
   logic [COLUMNS:0][LANE_BITS-1:0]   credit_lane;             // lane j leaves collector j
   logic [CREDIT_BITS-1:0]            forward_east;
   logic [CREDIT_BITS-1:0]            forward_middle;
-  logic [CREDIT_BITS-1:0]            forward_west;
+  logic [CREDIT_BITS-1:0]            west_lanes;              // own lane joined to the forwarded ones
 
   // INGRESS
   dfa_reset_stage u_reset_ingress (
@@ -214,21 +214,23 @@ module dfa_cluster
     .lanes_out (forward_middle)
   );
 
-  dfa_credit_forward u_credit_forward_west (
-    .clk       (clk),
-    .rst_n     (column_rst_n[0]),
-    .lanes_in  (forward_middle),
-    .lanes_out (forward_west)
-  );
-
+  // The own lane joins ahead of the last register, so west_credit comes
+  // straight from registers.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (cluster_id == 2'(lane))
-        west_credit[LANE_BITS*lane +: LANE_BITS] = credit_lane[0];
+        west_lanes[LANE_BITS*lane +: LANE_BITS] = credit_lane[0];
       else
-        west_credit[LANE_BITS*lane +: LANE_BITS] = forward_west[LANE_BITS*lane +: LANE_BITS];
+        west_lanes[LANE_BITS*lane +: LANE_BITS] = forward_middle[LANE_BITS*lane +: LANE_BITS];
     end
   end
+
+  dfa_credit_forward u_credit_forward_west (
+    .clk       (clk),
+    .rst_n     (column_rst_n[0]),
+    .lanes_in  (west_lanes),
+    .lanes_out (west_credit)
+  );
 
   // ENGINES
   dfa_engine u_engine0 (
