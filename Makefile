@@ -38,8 +38,13 @@ $(STAMPS)/%.sum: FORCE
 	@sha1sum $* | cmp -s - $@ || sha1sum $* > $@
 
 FORCE:
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
 .PHONY: FORCE all
 
 include $(sort $(wildcard flow/*.mk))
+include tools/equivalence.mk
 
 all: engine

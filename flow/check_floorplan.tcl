@@ -1,0 +1,353 @@
+# Holds a placed level to its floorplan and scan targets. Reads CHECK_DEF (placed) and
+# CHECK_START_DEF (the floorplan before placement), prints one line per target and
+# exits non-zero on any miss.
+
+set platform $::env(PLATFORM_DIR)
+set level $::env(CHECK_LEVEL)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+
+set misses 0
+proc target {name ok text} {
+  if {$ok} {
+    puts "PASS  $name  $text"
+  } else {
+    puts "FAIL  $name  $text"
+    incr ::misses
+  }
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# STARTING UTILIZATION
+# Cells and macros over the core, from the floorplan's DEF before placement. Read as
+# text, because one session holds one design.
+set db [ord::get_db]
+set text [read [open $::env(CHECK_START_DEF)]]
+regexp {UNITS DISTANCE MICRONS (\d+)} $text -> dbu
+set core_area 0.0
+foreach {- site count step} [regexp -all -inline {ROW \S+ (\S+) \S+ \S+ \S+ DO (\d+) BY 1 STEP (\d+)} $text] {
+  foreach lib [$db getLibs] {
+    set row_site [$lib findSite $site]
+    if {$row_site ne "NULL"} break
+  }
+  set core_area [expr {$core_area + double($count) * $step * [$row_site getHeight] / $dbu / $dbu}]
+}
+set used 0.0
+set section [string range $text [string first "COMPONENTS" $text] [string first "END COMPONENTS" $text]]
+foreach {- master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $section] {
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL" || [string match TAPCELL* $master] || [$cell getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  set used [expr {$used + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+}
+set start_util [expr {100.0 * $used / $core_area}]
+if {$level eq "engine"} {
+  target start_utilization [expr {abs($start_util - 54.0) <= 1.0}] [format "%.2f%% (54 +/- 1)" $start_util]
+}
+
+# PLACED DESIGN
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+
+set macros {}
+set flops 0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[string match DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+    incr flops
+  }
+}
+
+# SLVT SHARE
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+target slvt_share [expr {$share <= 28.0}] [format "%.1f%% of %d cells (at most 28)" $share $cells]
+
+# PIN SIDES AND LAYERS
+proc pin_side {bterm} {
+  set box [$bterm getBBox]
+  set die [$::block getDieArea]
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+proc pin_layer {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return none
+}
+proc expected_side {name} {
+  if {$::level eq "engine"} {
+    return [list north {M5 M3}]
+  }
+  if {[regexp {^(east_|match_)} $name]} {
+    return [list east {M4 M6}]
+  }
+  return [list west {M4 M6}]
+}
+set wrong_pins {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supply_layers [pin_layer $bterm]
+    continue
+  }
+  lassign [expected_side $name] side layers
+  if {[pin_side $bterm] ne $side || [pin_layer $bterm] ni $layers} {
+    lappend wrong_pins "$name:[pin_side $bterm]/[pin_layer $bterm]"
+  }
+}
+target pin_sides [expr {![llength $wrong_pins]}] "[llength $wrong_pins] misplaced [lrange $wrong_pins 0 5]"
+
+# ROUTING LAYERS
+# No signal wire above the level's top layer; above it only supply straps.
+set top_signal [expr {$level eq "engine" ? "M6" : "M7"}]
+set top_supply [expr {$level eq "engine" ? "M6" : "M9"}]
+set tech [ord::get_db_tech]
+set top_signal_level [[$tech findLayer $top_signal] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply] getRoutingLevel]
+set high_signal 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [$sbox getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_supply_level} {
+          incr high_signal
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
+      incr high_signal
+    }
+  }
+}
+foreach layer $supply_layers {
+  if {[[$tech findLayer $layer] getRoutingLevel] > $top_supply_level} {
+    incr high_signal
+  }
+}
+target routing_layers [expr {$high_signal == 0}] "$high_signal shapes above $top_signal (signal) or $top_supply (supply)"
+
+# MACROS AND CHANNELS
+proc gaps_along_x {boxes} {
+  set core [$::block getCoreArea]
+  set edges [list [$core xMin]]
+  foreach box [lsort -integer -index 0 $boxes] {
+    lappend edges [lindex $box 0] [lindex $box 1]
+  }
+  lappend edges [$core xMax]
+  set gaps {}
+  foreach {left right} $edges {
+    lappend gaps [um [expr {$right - $left}]]
+  }
+  return $gaps
+}
+
+if {$level eq "engine"} {
+  set aspect [expr {$height / $width}]
+  target aspect [expr {$aspect >= 1.5 && $aspect <= 2.5}] [format "%.2f x %.2f um, 1:%.2f (tall, about 1:2)" $width $height $aspect]
+
+  set wanted {*u_range_even* MY *u_range_odd* R0 *u_ptr* R0}
+  foreach {pattern orient} $wanted {
+    set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
+    if {[llength $found] != 1} {
+      target macro_orientation 0 "$pattern matches [llength $found] macros"
+      continue
+    }
+    set inst [$block findInst [lindex $found 0]]
+    set flush [expr {[[$inst getBBox] yMin] == [$core yMin]}]
+    target macro_orientation [expr {[$inst getOrient] eq $orient && $flush}] \
+      "[$inst getName] [$inst getOrient] (want $orient), flush with the core's south edge: $flush"
+  }
+
+  set boxes [lmap inst $macros {
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax]
+  }]
+  set bad {}
+  foreach gap [gaps_along_x $boxes] {
+    if {$gap > 0.001 && $gap < 14.0} {
+      lappend bad $gap
+    }
+  }
+  target keepouts [expr {![llength $bad]}] "channels beside macros [join [lmap gap [gaps_along_x $boxes] {format %.2f $gap}] { }] um (each 0 or at least 14)"
+} else {
+  set engines [lsort -dictionary [lmap inst $macros {
+    if {[[$inst getMaster] getName] ne "dfa_engine"} continue
+    $inst getName
+  }]]
+  target engine_count [expr {[llength $engines] == 8}] "[llength $engines] engine instances"
+
+  set wrong {}
+  foreach name $engines {
+    regexp {(\d+)$} $name -> number
+    set inst [$block findInst $name]
+    set want [expr {$number < 4 ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $want} {
+      lappend wrong "$name:[$inst getOrient]"
+    }
+  }
+  target macro_orientation [expr {![llength $wrong]}] "south row R0, north row MX; wrong: $wrong"
+
+  set columns {}
+  foreach name $engines {
+    set box [[$block findInst $name] getBBox]
+    dict set columns [$box xMin] [$box xMax]
+  }
+  set boxes {}
+  dict for {x0 x1} $columns {
+    lappend boxes [list $x0 $x1]
+  }
+  set gaps [gaps_along_x $boxes]
+  set wide {}
+  foreach gap $gaps {
+    if {$gap > 12.0} {
+      lappend wide $gap
+    }
+  }
+  target channels [expr {[llength $boxes] == 4 && ![llength $wide]}] \
+    "[llength $boxes] columns, channels [join [lmap gap $gaps {format %.2f $gap}] { }] um (at most 12)"
+}
+
+# SCAN
+# Every flop is a scan flop and sits on exactly one chain from a scan input to a scan output.
+proc next_scan_flop {net} {
+  # Breadth first through buffers and inverters, which repair may put on a chain.
+  set frontier [list $net]
+  for {set hop 0} {$hop < 6 && [llength $frontier]} {incr hop} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] eq "NULL" || ![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [$iterm getInst]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return NULL
+}
+proc chain_end {net} {
+  # The port or block pin that the last flop reaches, through buffers too. A chain
+  # across the die can pass a long string of repeaters.
+  set frontier [list $net]
+  for {set hop 0} {$hop < 40 && [llength $frontier]} {incr hop} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+          return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return NULL
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} { incr scan_flops }
+  if {[string match DFF* $name]} { incr plain_flops }
+}
+target scan_flops [expr {$plain_flops == 0}] "$scan_flops scan flops, $plain_flops without scan"
+
+set chained 0
+set chains 0
+set broken {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} continue
+  incr chains
+  set net [$bterm getNet]
+  set length 0
+  set seen {}
+  while {$net ne "NULL"} {
+    set flop [next_scan_flop $net]
+    if {$flop eq "NULL" || [dict exists $seen $flop]} break
+    dict set seen $flop 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  set ends [expr {$net eq "NULL" ? "NULL" : [chain_end $net]}]
+  incr chained $length
+  if {$ends eq "NULL"} {
+    lappend broken "[$bterm getName] ends after $length flops"
+  }
+  puts [format "CHAIN %s  %d flops  into %s" [$bterm getName] $length $ends]
+}
+if {$level eq "cluster"} {
+  # Each engine's own chain comes back out on the scan output of its number.
+  set unjoined {}
+  foreach name $engines {
+    regexp {(\d+)$} $name -> number
+    set net [[[$block findInst $name] findITerm scan_out] getNet]
+    if {$net eq "NULL" || [chain_end $net] ne "scan_out\[$number\]"} {
+      lappend unjoined $name
+    }
+  }
+  target engine_chains [expr {![llength $unjoined]}] "engines whose scan_out misses its port: $unjoined"
+}
+
+set want_chains [expr {$level eq "engine" ? 1 : 8}]
+target scan_chains [expr {$chains == $want_chains && $chained == $scan_flops && ![llength $broken]}] \
+  "$chains chains (want $want_chains), $chained of $scan_flops scan flops on a chain $broken"
+
+puts "floorplan targets: $misses missed"
+if {$misses} {
+  exit 1
+}
+exit 0
