@@ -7,9 +7,9 @@
 ENGINE_EQ_DIR := $(BUILD)/eq/engine
 ENGINE_EQ_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/engine.json'))['files']))")
 
-.PHONY: engine-eqcheck
+.PHONY: engine-equivalence
 
-engine-eqcheck: $(ENGINE_DIR)/9_place.odb
+engine-equivalence: $(ENGINE_DIR)/9_place.odb
 	rm -rf $(ENGINE_EQ_DIR)
 	mkdir -p $(ENGINE_EQ_DIR)/in
 	$(ENGINE_ENV) IN_DB=$< OUT_V=$(ENGINE_EQ_DIR)/in/placed.v \
