@@ -18,7 +18,7 @@ check-function:
 	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/engine_function
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/cluster_function
 
-check-engine: engine-views engine-eqcheck floorplan-engine
+check-engine: engine-views engine-equivalence floorplan-engine
 	signoff run signoff/engine.toml --early $(ENGINE_DIR)/9_place.def --out $(CHECK_DIR)/engine_early
 
 check-cluster: cluster-place floorplan-cluster

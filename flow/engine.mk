@@ -12,13 +12,17 @@ endif
 ENGINE_FUNC_SDC := sdc/engine_func.sdc
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 
-.PHONY: engine engine-synth engine-place engine-views engine-picture
+.PHONY: engine engine-synth engine-place engine-route engine-gds engine-views engine-picture engine-reports
 
-engine: engine-views engine-picture
+engine: engine-gds engine-views engine-picture engine-reports
 engine-synth: $(ENGINE_SYNTH_DIR)/netlist.v
 engine-place: $(ENGINE_DIR)/9_place.odb
-engine-views: $(ENGINE_VIEWS)/dfa_engine.lef $(ENGINE_VIEWS)/dfa_engine_slow.lib
-engine-picture: $(ENGINE_DIR)/engine_placed.png
+engine-route: $(ENGINE_DIR)/final.odb
+engine-gds: $(ENGINE_DIR)/final.gds
+engine-reports: $(ENGINE_DIR)/reports/final_func.log $(ENGINE_DIR)/reports/final_scan_shift.log
+engine-views: $(ENGINE_VIEWS)/dfa_engine.lef $(ENGINE_VIEWS)/dfa_engine_slow.lib \
+  $(ENGINE_VIEWS)/dfa_engine_typical.lib $(ENGINE_VIEWS)/dfa_engine_fast.lib
+engine-picture: $(ENGINE_DIR)/engine_placed.png $(ENGINE_DIR)/engine_tree.png $(ENGINE_DIR)/engine_routed.png
 
 # SYNTHESIS
 $(ENGINE_SYNTH_DIR)/netlist.v: $(call stamp,$(ENGINE_RTL) $(ENGINE_FUNC_SDC) tools/synth.tcl)
@@ -33,11 +37,11 @@ ENGINE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DESIG
   SDC=$(ENGINE_FUNC_SDC) RESULTS=$(ENGINE_DIR)
 ENGINE_COMMON = $(call stamp,flow/common/open.tcl flow/common/save.tcl $(ENGINE_FUNC_SDC))
 
-# engine_stage: stage name, previous database, script, further inputs
+# engine_stage: stage name, previous database, script, further inputs, further settings
 define engine_stage
 $(ENGINE_DIR)/$(1).odb: $(2) $$(call stamp,flow/engine/$(3).tcl $(4)) $$(ENGINE_COMMON)
 	@mkdir -p $(ENGINE_DIR)/logs
-	$$(ENGINE_ENV) IN_DB=$(filter %.odb,$(2)) NETLIST=$(filter %.v,$(2)) STAGE=$(1) \
+	$$(ENGINE_ENV) $(5) IN_DB=$(filter %.odb,$(2)) NETLIST=$(filter %.v,$(2)) STAGE=$(1) \
 	  $$(PNR_CMD) flow/engine/$(3).tcl > $(ENGINE_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(ENGINE_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
@@ -52,21 +56,90 @@ $(eval $(call engine_stage,7_global,$(ENGINE_DIR)/6_scan.odb,global_place))
 $(eval $(call engine_stage,8_stitch,$(ENGINE_DIR)/7_global.odb,scan_stitch,flow/common/scan_stitch.tcl))
 $(eval $(call engine_stage,9_place,$(ENGINE_DIR)/8_stitch.odb,place,flow/common/check_supplies.tcl))
 
+# CORNERS
+# From the clock tree on, repair sees the slow and the fast corner at once. The SRAM
+# has only its typical view, which serves at every corner. The timer refuses a
+# library name twice in one session, so the fast corner reads a renamed copy of it.
+SRAM_LIB := $(KIT_LIB)/fakeram_256x128.lib
+SRAM_FAST_LIB := $(ENGINE_DIR)/corners/fakeram_256x128_fast.lib
+FAST_LIBS := $(subst $(SRAM_LIB),$(SRAM_FAST_LIB),$(subst _SS_,_FF_,$(SLOW_LIBS)))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
+$(foreach lib,$(filter-out $(SRAM_FAST_LIB),$(FAST_LIBS)) $(TYPICAL_LIBS),\
+  $(if $(wildcard $(lib)),,$(error no Liberty file $(lib))))
+ENGINE_CORNERS := CORNERS="slow fast" LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)"
+
+$(SRAM_FAST_LIB): $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*library\s*\(\s*)([A-Za-z0-9_]+)/\1\2_fast/' $< > $@
+	grep -q 'library *( *fakeram_256x128_fast' $@
+
+$(eval $(call engine_stage,10_tree,$(ENGINE_DIR)/9_place.odb $(SRAM_FAST_LIB),clock_tree,\
+  flow/common/clock_tree.tcl,$(ENGINE_CORNERS)))
+$(eval $(call engine_stage,11_repair,$(ENGINE_DIR)/10_tree.odb $(SRAM_FAST_LIB),tree_repair,\
+  flow/common/port_buffers.tcl flow/common/check_supplies.tcl,$(ENGINE_CORNERS)))
+$(eval $(call engine_stage,12_global_route,$(ENGINE_DIR)/11_repair.odb $(SRAM_FAST_LIB),global_route,\
+  flow/common/global_route.tcl flow/common/check_supplies.tcl,$(ENGINE_CORNERS)))
+$(eval $(call engine_stage,13_detail_route,$(ENGINE_DIR)/12_global_route.odb $(SRAM_FAST_LIB),detail_route,\
+  flow/common/detail_route.tcl,$(ENGINE_CORNERS)))
+$(eval $(call engine_stage,final,$(ENGINE_DIR)/13_detail_route.odb $(SRAM_FAST_LIB),fill,\
+  flow/common/fill.tcl flow/common/check_supplies.tcl,$(ENGINE_CORNERS)))
+
 # VIEWS
-# The timing view is written in a session of one corner, from a copy of the
+# Each timing view is written in a session of its own corner, from a copy of the
 # constraints without the driving cells.
 $(ENGINE_DIR)/views.sdc: $(call stamp,$(ENGINE_FUNC_SDC))
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(ENGINE_FUNC_SDC) > $@
 
-$(ENGINE_VIEWS)/dfa_engine.lef $(ENGINE_VIEWS)/dfa_engine_slow.lib &: $(ENGINE_DIR)/9_place.odb \
-    $(ENGINE_DIR)/views.sdc $(call stamp,flow/engine/views.tcl)
-	$(ENGINE_ENV) SDC=$(ENGINE_DIR)/views.sdc IN_DB=$< VIEWS=$(ENGINE_VIEWS) \
-	  $(PNR_CMD) flow/engine/views.tcl > $(ENGINE_DIR)/logs/views.log 2>&1 \
-	  || { tail -20 $(ENGINE_DIR)/logs/views.log; exit 1; }
+ENGINE_VIEW_LIBS_slow = $(SLOW_LIBS)
+ENGINE_VIEW_LIBS_typical = $(TYPICAL_LIBS)
+ENGINE_VIEW_LIBS_fast = $(FAST_LIBS)
 
-# PICTURE
-$(ENGINE_DIR)/engine_placed.png: $(ENGINE_DIR)/9_place.odb $(call stamp,flow/common/picture.tcl)
-	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(ENGINE_DIR)/9_place.def PICTURE=$@ \
-	  $(VIEW_CMD) flow/common/picture.tcl > $(ENGINE_DIR)/logs/picture.log 2>&1 \
-	  || { tail -20 $(ENGINE_DIR)/logs/picture.log; exit 1; }
+$(ENGINE_VIEWS)/dfa_engine_%.lib: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/views.sdc $(SRAM_FAST_LIB) \
+    $(call stamp,flow/engine/views.tcl)
+	$(ENGINE_ENV) LIBERTY="$(ENGINE_VIEW_LIBS_$*)" SDC=$(ENGINE_DIR)/views.sdc IN_DB=$< \
+	  VIEW_CORNER=$* VIEW_LIB=$@ $(PNR_CMD) flow/engine/views.tcl > $(ENGINE_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/views_$*.log; rm -f $@; exit 1; }
+
+$(ENGINE_VIEWS)/dfa_engine.lef: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/views.sdc $(call stamp,flow/engine/views.tcl)
+	$(ENGINE_ENV) SDC=$(ENGINE_DIR)/views.sdc IN_DB=$< VIEW_LEF=$@ \
+	  $(PNR_CMD) flow/engine/views.tcl > $(ENGINE_DIR)/logs/views_lef.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/views_lef.log; rm -f $@; exit 1; }
+
+# PICTURES
+# After placement, after the clock tree and its repair, and after routing and fill.
+define engine_picture
+$(ENGINE_DIR)/engine_$(1).png: $(ENGINE_DIR)/$(2).odb $$(call stamp,flow/common/picture.tcl)
+	PLATFORM_DIR=$$(PLATFORM_DIR) CELL_LEFS="$$(CELL_LEFS)" PICTURE_DEF=$(ENGINE_DIR)/$(2).def PICTURE=$$@ \
+	  $$(VIEW_CMD) flow/common/picture.tcl > $(ENGINE_DIR)/logs/picture_$(1).log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/picture_$(1).log; exit 1; }
+endef
+
+$(eval $(call engine_picture,placed,9_place))
+$(eval $(call engine_picture,tree,11_repair))
+$(eval $(call engine_picture,routed,final))
+
+# GDS
+# The open layout viewer streams the DEF with the platform's layer map and merges
+# the kit's cell layouts. The SRAM has no layout and stays a black box.
+STREAM_CMD = klayout -zz -r flow/common/gds.py
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(call stamp,flow/common/gds.py)
+	$(STREAM_CMD) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  -rd def_file=$(ENGINE_DIR)/final.def -rd top=dfa_engine -rd cell_gds="$(KIT_GDS)" \
+	  -rd allow_empty='fakeram_.*' -rd out=$@ > $(ENGINE_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+
+# FINAL REPORTS
+# Routed timing of each mode at the slow and fast corners.
+ENGINE_SDC_func = $(ENGINE_FUNC_SDC)
+ENGINE_SDC_scan_shift = sdc/engine_scan_shift.sdc
+
+$(ENGINE_DIR)/reports/final_%.log: $(ENGINE_DIR)/final.odb $(SRAM_FAST_LIB) \
+    $(call stamp,flow/engine/final_report.tcl $(ENGINE_SDC_func) $(ENGINE_SDC_scan_shift))
+	@mkdir -p $(@D)
+	$(ENGINE_ENV) $(ENGINE_CORNERS) SDC=$(ENGINE_SDC_$*) IN_DB=$< REPORT_MODE=$* \
+	  $(PNR_CMD) flow/engine/final_report.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@

@@ -14,8 +14,18 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIBERTY) {
-  read_liberty $lib
+# With CORNERS set, each corner reads its own list, LIBERTY_<CORNER>.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env(LIBERTY_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN

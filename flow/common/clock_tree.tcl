@@ -1,0 +1,84 @@
+# CLOCK WIRES
+# The platform prices clock wires at a low layer's resistance. The tree is routed
+# higher up and is estimated on clock_wire_layer instead.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own and clock them well
+# ahead of the registers. Their clock pins are held out of the tree and hung on a
+# leaf of the register tree afterwards.
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_held_masters} continue
+  set iterm [$inst findITerm $clock_held_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$clock_held_pin has no clock net"
+  }
+  lappend held_pins [list $iterm [$net getName]]
+  $iterm disconnect
+}
+
+# TREE
+clock_tree_synthesis {*}$clock_tree_options
+
+# LEAVES
+# A leaf net is reached from the held pin's own net through buffers alone, never
+# through a gate or an odd count of inverters, and drives register clock pins.
+proc clock_leaves {net inverted} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::clock_register_regexp $master]} {
+      incr registers
+    } elseif {[regexp $::clock_buffer_regexp $master]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set flip [expr {[regexp $::clock_inverter_regexp $master] ? !$inverted : $inverted}]
+        lappend leaves {*}[clock_leaves [$output getNet] $flip]
+      }
+    }
+  }
+  if {$registers && !$inverted} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
+foreach held $held_pins {
+  lassign $held iterm net_name
+  set root [$block findNet $net_name]
+  set leaves [clock_leaves $root 0]
+  if {![llength $leaves]} {
+    error "no register leaf under $net_name for [[$iterm getInst] getName]"
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign [driver_location $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "CLOCK %s/%s on leaf %s, %.1f um from its driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/common/open.tcl
+stage_checks placement clocked timed
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# TREE SETTINGS
+set clock_wire_layer M5
+set clock_held_masters {fakeram_256x128}
+set clock_held_pin clk
+set clock_register_regexp {^(SDF|DFF)}
+set clock_buffer_regexp {^(BUF|HB|INV)}
+set clock_inverter_regexp {^INV}
+set clock_tree_options [list -max_skew 25 -max_slew 35]
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/clock_tree.tcl
+detailed_placement
+check_placement -verbose
+
+# TREE REPORT
+# The port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/tree_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/tree_hold.rpt
+
+source $::env(FLOW_DIR)/common/save.tcl
