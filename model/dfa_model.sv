@@ -1,0 +1,435 @@
+package dfa_model;
+
+  import dfa_pkg::*;
+
+  // LATENCIES
+  localparam int WEST_TO_EAST        = 4;    // west port to the next cluster's sample
+  localparam int WEST_TO_STORE       = 3;    // store write at t+3
+  localparam int WEST_TO_ISSUE       = 4;    // byte 0 of an idle context
+  localparam int LOOP_STAGES         = 8;
+  localparam int WEST_TO_MATCH_REG   = 11;   // m = t+11 on an idle engine
+  localparam int MATCH_REG_TO_PORT   = 5;    // from column 0, one edge less per column
+  localparam int CREDIT_STAGES       = 3;    // east_credit to west_credit, other lanes
+  localparam int RESET_LOW_EDGES     = 4;
+  localparam int RESET_FIRST_EDGE    = 2;    // first transfer at the second high edge
+
+  localparam int WORDS               = 512;  // interleaved range words
+  localparam int SLOTS               = WORDS * SLOTS_PER_WORD;
+  localparam int STATES              = 1 << STATE_BITS;
+
+  function automatic int column_of(input int engine);
+    return engine % COLUMNS;
+  endfunction
+
+  function automatic int west_to_port(input int engine);
+    return WEST_TO_MATCH_REG + MATCH_REG_TO_PORT - column_of(engine);
+  endfunction
+
+  // RANDOM NUMBERS
+  // The model keeps its own generator so that every simulator draws the same
+  // traffic from one seed.
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void seed_random(input int unsigned seed);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0)
+      random_state = 1;
+    repeat (4) void'(next_random());
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  // uniform in low..high
+  function automatic int random_range(input int low, input int high);
+    int unsigned draw;
+    int unsigned span;
+    if (high <= low)
+      return low;
+    draw = next_random();
+    span = high - low + 1;
+    return low + int'(draw % span);
+  endfunction
+
+  function automatic bit random_percent(input int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // TAG AND RECORD FORMATS
+  function automatic logic [TAG_BITS-1:0] chunk_tag(
+      input int cluster, input int engine, input int context_number, input bit first,
+      input bit last_chunk, input int flow, input int offset, input int last_byte);
+    logic [TAG_BITS-1:0] tag;
+    tag = '0;
+    tag[TAG_WRITE] = 1'b0;
+    tag[TAG_LAST] = last_chunk;
+    tag[TAG_FIRST] = first;
+    tag[TAG_CLUSTER_HI:TAG_CLUSTER_LO] = 2'(cluster);
+    tag[TAG_ENGINE_HI:TAG_ENGINE_LO] = 3'(engine);
+    tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO] = 4'(context_number);
+    tag[TAG_FLOW_HI:TAG_FLOW_LO] = 16'(flow);
+    tag[TAG_OFFSET_HI:TAG_OFFSET_LO] = 16'(offset);
+    tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO] = 4'(last_byte);
+    return tag;
+  endfunction
+
+  // Fields that a table write ignores are filled with noise.
+  function automatic logic [TAG_BITS-1:0] table_tag(
+      input int cluster, input int engine, input int table_number, input int address,
+      input bit noise);
+    logic [TAG_BITS-1:0] tag;
+    tag = '0;
+    if (noise) begin
+      tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO] = 4'(next_random());
+      tag[33:28] = 6'(next_random());
+      tag[TAG_OFFSET_HI:TAG_LASTBYTE_LO] = 20'(next_random());
+    end
+    tag[TAG_WRITE] = 1'b1;
+    tag[TAG_CLUSTER_HI:TAG_CLUSTER_LO] = 2'(cluster);
+    tag[TAG_ENGINE_HI:TAG_ENGINE_LO] = 3'(engine);
+    tag[TAG_TABLE_HI:TAG_TABLE_LO] = 2'(table_number);
+    tag[TAG_WORD_HI:TAG_WORD_LO] = 8'(address);
+    return tag;
+  endfunction
+
+  function automatic logic [ENGINE_RECORD_BITS-1:0] match_record(
+      input int context_number, input int flow, input int byte_offset, input int target);
+    logic [ENGINE_RECORD_BITS-1:0] record;
+    record = '0;
+    record[REC_KIND_HI:REC_KIND_LO] = KIND_MATCH;
+    record[REC_CONTEXT_LO +: 4] = 4'(context_number);
+    record[REC_FLOW_LO +: 16] = 16'(flow);
+    record[REC_OFFSET_LO +: 20] = 20'(byte_offset);
+    record[REC_STATE_LO +: 10] = 10'(target);
+    return record;
+  endfunction
+
+  // Error record of a dropped transfer, drop count left at 0.
+  function automatic logic [ENGINE_RECORD_BITS-1:0] error_record(
+      input logic [TAG_BITS-1:0] tag, input logic [3:0] code);
+    logic [ENGINE_RECORD_BITS-1:0] record;
+    record = '0;
+    record[REC_KIND_HI:REC_KIND_LO] = KIND_ERROR;
+    record[REC_CONTEXT_LO +: 4] = tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO];
+    record[REC_FLOW_LO +: 16] = tag[TAG_FLOW_HI:TAG_FLOW_LO];
+    record[REC_OFFSET_LO +: 20] = {tag[TAG_OFFSET_HI:TAG_OFFSET_LO], tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO]};
+    record[REC_CODE_LO +: 4] = code;
+    return record;
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] cluster_record(
+      input int cluster, input int engine, input logic [ENGINE_RECORD_BITS-1:0] record);
+    logic [RECORD_BITS-1:0] wide;
+    wide = '0;
+    wide[63:62] = record[REC_KIND_HI:REC_KIND_LO];
+    wide[MREC_CLUSTER_LO +: 2] = 2'(cluster);
+    wide[MREC_ENGINE_LO +: 3] = 3'(engine);
+    wide[53:0] = record[53:0];
+    return wide;
+  endfunction
+
+  typedef struct packed {
+    logic       accept;
+    logic [9:0] target;
+    logic [7:0] upper;
+  } range_t;
+
+  // RULE GROUP
+  // One compiled DFA: rows as lists of ranges, their placement in the
+  // interleaved words, and the three table images that the packer makes.
+  class dfa_group;
+    int         states;
+    logic [9:0] default_state [STATES];
+    logic       default_accept [STATES];
+    int         row_first [STATES];       // index of range 0 in ranges
+    int         row_length [STATES];
+    int         row_offset [STATES];      // o
+    int         row_word [STATES];        // w
+    int         wanted_offset [STATES];   // -1 for a random offset
+    range_t     ranges [$];
+    int         base_word;
+
+    logic [127:0] pointer_image [256];
+    logic [127:0] even_image [256];
+    logic [127:0] odd_image [256];
+    bit           pointer_used [256];
+    bit           even_used [256];
+    bit           odd_used [256];
+
+    function new(input int state_count);
+      states = state_count;
+      base_word = 0;
+      for (int s = 0; s < STATES; s++) begin
+        default_state[s] = '0;
+        default_accept[s] = 1'b0;
+        row_first[s] = 0;
+        row_length[s] = 0;
+        row_offset[s] = 0;
+        row_word[s] = 0;
+        wanted_offset[s] = -1;
+      end
+    endfunction
+
+    // Row from explicit ranges; uppers must be sorted.
+    function void set_row(input int s, input int default_target, input bit accept_default,
+                          input range_t row [$], input int offset);
+      default_state[s] = 10'(default_target);
+      default_accept[s] = accept_default;
+      row_first[s] = ranges.size();
+      row_length[s] = row.size();
+      wanted_offset[s] = offset;
+      foreach (row[r])
+        ranges.push_back(row[r]);
+    endfunction
+
+    // Random row of length ranges with strictly increasing uppers.
+    function void random_row(input int s, input int length, input int accept_percent,
+                             input int offset);
+      range_t row [$];
+      bit     taken [256];
+      int     count;
+      int     default_target;
+      count = 0;
+      foreach (taken[b])
+        taken[b] = 1'b0;
+      while (count < length) begin
+        int b;
+        b = random_range(0, 255);
+        if (!taken[b]) begin
+          taken[b] = 1'b1;
+          count++;
+        end
+      end
+      for (int b = 0; b < 256; b++) begin
+        if (taken[b]) begin
+          range_t item;
+          item.upper = 8'(b);
+          item.target = 10'(random_range(0, states - 1));
+          item.accept = random_percent(accept_percent);
+          row.push_back(item);
+        end
+      end
+      default_target = random_range(0, states - 1);
+      set_row(s, default_target, random_percent(accept_percent), row, offset);
+    endfunction
+
+    // Whole group with lengths drawn from min_length..max_length.
+    function void random_group(input int min_length, input int max_length,
+                               input int accept_percent, input int long_percent);
+      for (int s = 0; s < states; s++) begin
+        int length;
+        length = random_range(min_length, max_length);
+        if (random_percent(long_percent))
+          length = random_range(13, 120);
+        random_row(s, length, accept_percent, -1);
+      end
+    endfunction
+
+    // Slots from base_word onward, in row order; a row starts at the first
+    // slot at or after the cursor that has its offset.
+    function bit place(input int first_word);
+      int cursor;
+      base_word = first_word;
+      cursor = 0;
+      for (int s = 0; s < states; s++) begin
+        int o;
+        int word;
+        o = (wanted_offset[s] >= 0) ? wanted_offset[s] : random_range(0, 5);
+        word = cursor / SLOTS_PER_WORD;
+        if (word * SLOTS_PER_WORD + o < cursor)
+          word++;
+        row_offset[s] = o;
+        row_word[s] = (base_word + word) % WORDS;
+        cursor = word * SLOTS_PER_WORD + o + row_length[s];
+        if (cursor + 2 * SLOTS_PER_WORD > SLOTS)
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Table images; only words that some pass reads are marked used.
+    function void pack();
+      foreach (pointer_image[a]) begin
+        pointer_image[a] = '0;
+        even_image[a] = '0;
+        odd_image[a] = '0;
+        pointer_used[a] = 1'b0;
+        even_used[a] = 1'b0;
+        odd_used[a] = 1'b0;
+      end
+
+      for (int s = 0; s < states; s++) begin
+        logic [31:0] entry;
+        int          passes;
+        entry = '0;
+        entry[PTR_DEFAULT_LO +: 10] = default_state[s];
+        entry[PTR_ACCEPT] = default_accept[s];
+        entry[PTR_LENGTH_LO +: 8] = 8'(row_length[s]);
+        entry[PTR_OFFSET_LO +: 3] = 3'(row_offset[s]);
+        entry[PTR_START_LO +: 9] = 9'(row_word[s]);
+        pointer_image[s >> 2][32 * (s & 3) +: 32] = entry;
+        pointer_used[s >> 2] = 1'b1;
+
+        for (int r = 0; r < row_length[s]; r++) begin
+          int     position;
+          int     word;
+          range_t item;
+          position = row_offset[s] + r;
+          word = (row_word[s] + position / SLOTS_PER_WORD) % WORDS;
+          item = ranges[row_first[s] + r];
+          if (word % 2 == 0)
+            even_image[word / 2][SLOT_BITS * (position % SLOTS_PER_WORD) +: SLOT_BITS] = {2'b00, item};
+          else
+            odd_image[word / 2][SLOT_BITS * (position % SLOTS_PER_WORD) +: SLOT_BITS] = {2'b00, item};
+        end
+
+        passes = (row_offset[s] + row_length[s] + 11) / 12;
+        if (passes == 0)
+          passes = 1;
+        for (int p = 0; p < passes; p++) begin
+          for (int k = 0; k < 2; k++) begin
+            int word;
+            word = (row_word[s] + 2 * p + k) % WORDS;
+            if (word % 2 == 0)
+              even_used[word / 2] = 1'b1;
+            else
+              odd_used[word / 2] = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    // Direct walk of the abstract row.
+    function void step(input int s, input int b, output int next, output bit accept);
+      next = default_state[s];
+      accept = default_accept[s];
+      for (int r = 0; r < row_length[s]; r++) begin
+        range_t item;
+        item = ranges[row_first[s] + r];
+        if (b <= item.upper) begin
+          next = item.target;
+          accept = item.accept;
+          return;
+        end
+      end
+    endfunction
+
+    // Passes that byte b takes in state s.
+    function int passes(input int s, input int b);
+      int r;
+      r = row_length[s];
+      for (int i = 0; i < row_length[s]; i++) begin
+        if (b <= ranges[row_first[s] + i].upper) begin
+          r = i;
+          break;
+        end
+      end
+      if (r >= row_length[s])
+        r = row_length[s] - 1;
+      if (r < 0)
+        return 1;
+      return (row_offset[s] + r) / 12 + 1;
+    endfunction
+  endclass
+
+  // Lookup from the table images alone, pass by pass as the row semantics
+  // state them. Returns 0 when the images break a placement rule.
+  function automatic bit packed_step(
+      const ref logic [127:0] pointer_image [256], const ref logic [127:0] even_image [256],
+      const ref logic [127:0] odd_image [256], input int s, input int b,
+      output int next, output bit accept, output int pass_count);
+    logic [31:0] entry;
+    int          length;
+    int          offset;
+    int          start;
+    entry = pointer_image[s[9:2]][32 * s[1:0] +: 32];
+    length = entry[PTR_LENGTH_LO +: 8];
+    offset = entry[PTR_OFFSET_LO +: 3];
+    start = entry[PTR_START_LO +: 9];
+    next = entry[PTR_DEFAULT_LO +: 10];
+    accept = entry[PTR_ACCEPT];
+    pass_count = 0;
+    if (offset > 5 || entry[31])
+      return 1'b0;
+
+    for (int p = 0; p < 32; p++) begin
+      int           first_word;
+      int           second_word;
+      logic [127:0] words [2];
+      pass_count = p + 1;
+      first_word = (start + 2 * p) % WORDS;
+      second_word = (start + 2 * p + 1) % WORDS;
+      if (first_word[0] == second_word[0])
+        return 1'b0;
+      words[0] = first_word[0] ? odd_image[first_word >> 1] : even_image[first_word >> 1];
+      words[1] = second_word[0] ? odd_image[second_word >> 1] : even_image[second_word >> 1];
+
+      for (int r = 12 * p - offset; r <= 12 * p - offset + 11; r++) begin
+        int          word;
+        int          slot;
+        logic [20:0] item;
+        if (r < 0 || r >= length)
+          continue;
+        word = (start + (offset + r) / 6) % WORDS;
+        slot = (offset + r) % 6;
+        if (word == first_word)
+          item = words[0][21 * slot +: 21];
+        else if (word == second_word)
+          item = words[1][21 * slot +: 21];
+        else
+          return 1'b0;
+        if (b <= item[SLOT_UPPER_LO +: 8]) begin
+          next = item[SLOT_TARGET_LO +: 10];
+          accept = item[SLOT_ACCEPT];
+          return 1'b1;
+        end
+      end
+
+      if (12 * p - offset + 11 >= length - 1)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // ENGINE
+  // Per context state and the record stream of every accepted chunk.
+  class dfa_engine_model;
+    dfa_group   group;
+    logic [9:0] state [16];
+
+    function new();
+      group = null;
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (state[c])
+        state[c] = '0;
+    endfunction
+
+    // Records of one chunk, in byte order; also counts passes.
+    function void scan(input int context_number, input bit first, input int flow,
+                       input int offset, input int last_byte, input logic [127:0] data,
+                       ref logic [ENGINE_RECORD_BITS-1:0] records [$], ref int pass_total);
+      int s;
+      s = first ? 0 : int'(state[context_number]);
+      for (int i = 0; i <= last_byte; i++) begin
+        int next;
+        bit accept;
+        int b;
+        b = data[8 * i +: 8];
+        pass_total += group.passes(s, b);
+        group.step(s, b, next, accept);
+        if (accept)
+          records.push_back(match_record(context_number, flow, offset * 16 + i, next));
+        s = next;
+      end
+      state[context_number] = 10'(s);
+    endfunction
+  endclass
+
+endpackage

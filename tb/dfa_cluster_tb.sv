@@ -1,0 +1,1536 @@
+`timescale 1ns/1ps
+
+module dfa_cluster_tb;
+
+  import dfa_pkg::*;
+  import dfa_model::*;
+
+  localparam int C = CONTEXTS;
+  localparam int PAIRS = ENGINES * 16;
+  localparam int HISTORY = 16;
+
+  // CLOCK
+  logic clk = 1'b0;
+  real  period_ns = 1.111;
+  real  high_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic                           rst_n = 1'b0;
+  logic [1:0]                     cluster_id = 2'd0;
+  logic                           west_valid = 1'b0;
+  logic [DATA_BITS-1:0]           west_data = '0;
+  logic [TAG_BITS-1:0]            west_tag = '0;
+  logic [CREDIT_BITS-1:0]         west_credit;
+  logic                           east_valid;
+  logic [DATA_BITS-1:0]           east_data;
+  logic [TAG_BITS-1:0]            east_tag;
+  logic [CREDIT_BITS-1:0]         east_credit = '0;
+  logic                           match_valid;
+  logic                           match_ready = 1'b0;
+  logic [RECORD_BITS-1:0]         match_data;
+  logic                           scan_en = 1'b0;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
+
+  dfa_cluster dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cluster_id  (cluster_id),
+    .west_valid  (west_valid),
+    .west_data   (west_data),
+    .west_tag    (west_tag),
+    .west_credit (west_credit),
+    .east_valid  (east_valid),
+    .east_data   (east_data),
+    .east_tag    (east_tag),
+    .east_credit (east_credit),
+    .match_valid (match_valid),
+    .match_ready (match_ready),
+    .match_data  (match_data),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  typedef logic [RECORD_BITS-1:0] record_queue_t [$];
+  typedef logic [ENGINE_RECORD_BITS-1:0] error_queue_t [$];
+  typedef int int_queue_t [$];
+
+  string test_name;
+  int    seed = 1;
+  int    failures = 0;
+  int    watchdog_edges = 60000;
+  bit    trace = 1'b0;
+
+  int unsigned edge_count = 0;    // rising edges so far
+  int    low_edges = 0;           // consecutive edges that sampled rst_n low
+  int    high_edges = 0;
+  bit    reset_request = 1'b1;
+  bit    checks_enabled = 1'b0;
+  int    reset_start_edge = -100;
+  int    reset_end_edge = -100;   // first edge that sampled rst_n high
+
+  dfa_engine_model engines [ENGINES];
+  record_queue_t   expected [PAIRS];      // per engine and context
+  error_queue_t    error_sent [ENGINES];
+  int              credits [PAIRS];
+  int_queue_t      outstanding_length [PAIRS];
+  int_queue_t      outstanding_edge [PAIRS];
+  int_queue_t      outstanding_passes [PAIRS];
+  int              stream_flow [PAIRS];
+  int              stream_offset [PAIRS];
+  bit              need_first [PAIRS];    // state may lie outside a new rule group
+  int              next_flow = 1;
+  int              error_serial = 0;
+
+  // west slot, filled by the test at a rising edge and driven at the next falling edge
+  bit                   west_slot_full = 1'b0;
+  logic [DATA_BITS-1:0] west_slot_data;
+  logic [TAG_BITS-1:0]  west_slot_tag;
+  logic [DATA_BITS-1:0] table_queue_data [$];
+  logic [TAG_BITS-1:0]  table_queue_tag [$];
+  int                   table_pending [ENGINES];
+  int                   last_send_edge = 0;
+
+  // match_ready: 0 low, 1 high, 2 random with ready_percent
+  int   ready_mode = 0;
+  int   ready_percent = 50;
+  int   lane_percent = 0;
+  bit   lane_slot_full = 1'b0;
+  logic [7:0] lane_slot_value;
+  int   lane_slot_index;
+
+  logic                 east_expect_valid [HISTORY];
+  logic [DATA_BITS-1:0] east_expect_data [HISTORY];
+  logic [TAG_BITS-1:0]  east_expect_tag [HISTORY];
+  logic [CREDIT_BITS-1:0] lane_history [HISTORY];
+
+  // statistics and logs
+  int   records_received = 0;
+  int   matches_received = 0;
+  int   error_records = 0;
+  int   drop_count_total = 0;
+  int   errors_sent = 0;
+  int   chunks_sent = 0;
+  int   credits_received = 0;
+  int   bytes_credited = 0;
+  int   passes_credited = 0;
+  bit   logging = 1'b0;
+  int_queue_t log_credit_edge;
+  int_queue_t log_credit_bytes;
+  int_queue_t log_credit_passes;
+  int_queue_t log_credit_context;
+  int_queue_t log_record_edge;
+  int_queue_t log_record_engine;
+  int_queue_t log_east_edge;
+  int   records_per_engine [ENGINES];
+
+  // REPORTING
+  function automatic void fail(input string message);
+    failures++;
+    $display("ERROR edge %0d: %s", edge_count, message);
+    if (failures >= 20) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $error("bench failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic int pair(input int engine, input int context_number);
+    return engine * 16 + context_number;
+  endfunction
+
+  // RESET BOOKKEEPING
+  // The source and the aggregator are reset with the cluster, so every
+  // expectation from before the reset is dropped.
+  function automatic void reset_begin(input int first_low_edge);
+    reset_start_edge = first_low_edge;
+    for (int p = 0; p < PAIRS; p++) begin
+      expected[p].delete();
+      outstanding_length[p].delete();
+      outstanding_edge[p].delete();
+      outstanding_passes[p].delete();
+      credits[p] = (p % 16 < C) ? 2 : 0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      error_sent[e].delete();
+      engines[e].reset();
+    end
+  endfunction
+
+  // TRANSFER ACCOUNTING
+  // Called for each transfer at the edge that samples it.
+  function automatic void account_transfer(input logic [DATA_BITS-1:0] data,
+                                            input logic [TAG_BITS-1:0] tag, input int at_edge);
+    int engine;
+    int context_number;
+    int p;
+    int last_byte;
+    int pass_total;
+    logic [ENGINE_RECORD_BITS-1:0] records [$];
+
+    if (tag[TAG_CLUSTER_HI:TAG_CLUSTER_LO] != cluster_id)
+      return;
+    engine = tag[TAG_ENGINE_HI:TAG_ENGINE_LO];
+    if (tag[TAG_WRITE]) begin
+      if (tag[TAG_TABLE_HI:TAG_TABLE_LO] == 2'd3) begin
+        error_sent[engine].push_back(error_record(tag, ERROR_TABLE_CODE));
+        errors_sent++;
+      end
+      return;
+    end
+
+    context_number = tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO];
+    if (context_number >= C) begin
+      error_sent[engine].push_back(error_record(tag, ERROR_CONTEXT_RANGE));
+      errors_sent++;
+      return;
+    end
+    p = pair(engine, context_number);
+    if (credits[p] == 0) begin
+      // Only sent when both slots are sure to be full: the older chunk
+      // needs eight cycles per byte after its store write.
+      if (outstanding_edge[p].size() != 2
+          || at_edge + WEST_TO_STORE >= outstanding_edge[p][0] + WEST_TO_MATCH_REG
+                                        + LOOP_STAGES * outstanding_length[p][0] - LOOP_STAGES)
+        fail($sformatf("bench sent engine %0d context %0d a chunk without a credit", engine, context_number));
+      error_sent[engine].push_back(error_record(tag, ERROR_NO_SLOT));
+      errors_sent++;
+      return;
+    end
+
+    if (engines[engine].group == null) begin
+      fail($sformatf("chunk for engine %0d before its rule group", engine));
+      return;
+    end
+    credits[p]--;
+    chunks_sent++;
+    last_byte = tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO];
+    pass_total = 0;
+    engines[engine].scan(context_number, tag[TAG_FIRST], tag[TAG_FLOW_HI:TAG_FLOW_LO],
+                         tag[TAG_OFFSET_HI:TAG_OFFSET_LO], last_byte, data, records, pass_total);
+    foreach (records[i])
+      expected[p].push_back(cluster_record(cluster_id, engine, records[i]));
+    outstanding_length[p].push_back(last_byte + 1);
+    outstanding_edge[p].push_back(at_edge);
+    outstanding_passes[p].push_back(pass_total);
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic void take_record(input logic [RECORD_BITS-1:0] record, input int at_edge);
+    int engine;
+    int context_number;
+    int p;
+    records_received++;
+    if (trace)
+      $display("TRACE %0d record %h", at_edge, record);
+    engine = record[MREC_ENGINE_LO +: 3];
+    context_number = record[REC_CONTEXT_LO +: 4];
+    if (logging) begin
+      log_record_edge.push_back(at_edge);
+      log_record_engine.push_back(engine);
+    end
+    if (record[61:59] != 3'b000 || record[MREC_CLUSTER_LO +: 2] != cluster_id) begin
+      fail($sformatf("record %h has a bad cluster or reserved field", record));
+      return;
+    end
+
+    if (record[63:62] == KIND_MATCH) begin
+      matches_received++;
+      records_per_engine[engine]++;
+      p = pair(engine, context_number);
+      if (expected[p].size() == 0) begin
+        fail($sformatf("unexpected match record %h (engine %0d context %0d)", record, engine, context_number));
+        return;
+      end
+      if (record !== expected[p][0]) begin
+        fail($sformatf("match record %h, expected %h (engine %0d context %0d)",
+                       record, expected[p][0], engine, context_number));
+      end
+      void'(expected[p].pop_front());
+      return;
+    end
+
+    if (record[63:62] == KIND_ERROR) begin
+      int index;
+      int count;
+      index = -1;
+      count = record[REC_STATE_LO +: 10];
+      error_records++;
+      drop_count_total += count;
+      for (int i = 0; i < error_sent[engine].size(); i++) begin
+        logic [ENGINE_RECORD_BITS-1:0] sent;
+        sent = error_sent[engine][i];
+        if (sent[53:14] == record[53:14] && sent[3:0] == record[3:0]) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("error record %h from engine %0d matches no dropped transfer", record, engine));
+        return;
+      end
+      if (count != index)
+        fail($sformatf("error record %h carries drop count %0d, %0d errors were not queued before it",
+                       record, count, index));
+      repeat (index + 1)
+        void'(error_sent[engine].pop_front());
+      return;
+    end
+
+    fail($sformatf("record %h has kind %b", record, record[63:62]));
+  endfunction
+
+  function automatic void take_credit(input logic [7:0] lane, input int at_edge);
+    int engine;
+    int context_number;
+    int p;
+    int earliest;
+    engine = lane[6:4];
+    context_number = lane[3:0];
+    p = pair(engine, context_number);
+    if (context_number >= C || outstanding_length[p].size() == 0) begin
+      fail($sformatf("credit for engine %0d context %0d that the source did not spend", engine, context_number));
+      return;
+    end
+    earliest = outstanding_edge[p][0] + WEST_TO_MATCH_REG + LOOP_STAGES * (outstanding_length[p][0] - 1);
+    if (at_edge <= earliest)
+      fail($sformatf("credit for engine %0d context %0d at edge %0d, before its last byte was written back (edge %0d)",
+                     engine, context_number, at_edge, earliest));
+    credits_received++;
+    if (trace)
+      $display("TRACE %0d credit %h", at_edge, lane);
+    bytes_credited += outstanding_length[p][0];
+    passes_credited += outstanding_passes[p][0];
+    if (logging) begin
+      log_credit_edge.push_back(at_edge);
+      log_credit_bytes.push_back(outstanding_length[p][0]);
+      log_credit_passes.push_back(outstanding_passes[p][0]);
+      log_credit_context.push_back(context_number);
+    end
+    void'(outstanding_length[p].pop_front());
+    void'(outstanding_edge[p].pop_front());
+    void'(outstanding_passes[p].pop_front());
+    credits[p]++;
+  endfunction
+
+  // Outputs seen now are sampled by the neighbours at edge_count + 1.
+  function automatic void observe_outputs();
+    int at_edge;
+    int slot;
+    bit source_in_reset;
+    at_edge = edge_count + 1;
+    source_in_reset = !rst_n;
+
+    if (!checks_enabled)
+      return;
+
+    if ($isunknown(match_valid) || $isunknown(east_valid) || $isunknown(west_credit[8 * cluster_id + 7]))
+      fail("a valid output is unknown");
+
+    // valids while in reset
+    if (low_edges >= RESET_LOW_EDGES) begin
+      if (match_valid !== 1'b0 || east_valid !== 1'b0 || west_credit[8 * cluster_id + 7] !== 1'b0)
+        fail($sformatf("valid high after %0d reset edges: match %b east %b credit %b",
+                       low_edges, match_valid, east_valid, west_credit[8 * cluster_id + 7]));
+    end
+
+    // pass-through, four edges
+    slot = (at_edge - WEST_TO_EAST) % HISTORY;
+    if (!(at_edge > reset_start_edge && at_edge < reset_start_edge + RESET_LOW_EDGES)) begin
+      if (east_valid !== east_expect_valid[slot])
+        fail($sformatf("east_valid %b, expected %b", east_valid, east_expect_valid[slot]));
+      else if (east_valid && (east_data !== east_expect_data[slot] || east_tag !== east_expect_tag[slot]))
+        fail($sformatf("east chunk %h/%h, expected %h/%h", east_tag, east_data,
+                       east_expect_tag[slot], east_expect_data[slot]));
+      if (east_valid === 1'b1 && logging)
+        log_east_edge.push_back(at_edge);
+    end
+
+    // credit lanes of other clusters, three edges
+    slot = (at_edge - CREDIT_STAGES) % HISTORY;
+    if (!(at_edge > reset_start_edge && at_edge <= reset_end_edge)) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [7:0] seen;
+        logic [7:0] sent;
+        if (k == cluster_id)
+          continue;
+        seen = west_credit[8 * k +: 8];
+        sent = lane_history[slot][8 * k +: 8];
+        if (seen[7] !== sent[7] || (sent[7] && seen !== sent))
+          fail($sformatf("west_credit lane %0d is %h, expected %h", k, seen, sent));
+      end
+    end
+
+    // own credit lane
+    if (!source_in_reset && west_credit[8 * cluster_id + 7] === 1'b1)
+      take_credit(west_credit[8 * cluster_id +: 8], at_edge);
+
+    // match port
+    if (!source_in_reset && match_valid === 1'b1 && match_ready)
+      take_record(match_data, at_edge);
+  endfunction
+
+  function automatic bit port_open();
+    return rst_n && high_edges >= RESET_FIRST_EDGE - 1;
+  endfunction
+
+  function automatic void drive_inputs();
+    int  at_edge;
+    int  slot;
+    bit  open;
+    at_edge = edge_count + 1;
+    slot = at_edge % HISTORY;
+    open = port_open();
+
+    // west port
+    west_valid = 1'b0;
+    west_data = random_data();
+    west_tag[47:32] = 16'(next_random());
+    west_tag[31:0] = next_random();
+    if (open && west_slot_full) begin
+      west_valid = 1'b1;
+      west_data = west_slot_data;
+      west_tag = west_slot_tag;
+      west_slot_full = 1'b0;
+    end else if (open && table_queue_tag.size() > 0) begin
+      west_valid = 1'b1;
+      west_data = table_queue_data.pop_front();
+      west_tag = table_queue_tag.pop_front();
+      table_pending[west_tag[TAG_ENGINE_HI:TAG_ENGINE_LO]]--;
+    end
+    east_expect_valid[slot] = west_valid;
+    east_expect_data[slot] = west_data;
+    east_expect_tag[slot] = west_tag;
+    if (west_valid) begin
+      if (trace)
+        $display("TRACE %0d west %h %h", at_edge, west_tag, west_data);
+      last_send_edge = at_edge;
+      account_transfer(west_data, west_tag, at_edge);
+    end
+
+    // credit lanes from the east; the own lane is noise
+    east_credit = {next_random()};
+    for (int k = 0; k < 4; k++) begin
+      if (k != cluster_id)
+        east_credit[8 * k + 7] = open && lane_percent > 0 && random_percent(lane_percent);
+    end
+    if (open && lane_slot_full) begin
+      east_credit[8 * lane_slot_index +: 8] = lane_slot_value;
+      lane_slot_full = 1'b0;
+    end
+    lane_history[slot] = open ? east_credit : '0;
+    if (open)
+      lane_history[slot][8 * cluster_id +: 8] = '0;
+  endfunction
+
+  always @(negedge clk) begin
+    edge_count++;
+    if (rst_n === 1'b0) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      high_edges++;
+      low_edges = 0;
+    end
+    if (low_edges == RESET_LOW_EDGES)
+      checks_enabled = 1'b1;
+    if (edge_count > watchdog_edges) begin
+      fail("watchdog expired");
+      $display("BENCH FAIL");
+      $error("watchdog");
+      $finish;
+    end
+
+    // reset for the next edge
+    if (reset_request && rst_n) begin
+      rst_n = 1'b0;
+      reset_begin(edge_count + 1);
+    end else if (!reset_request && !rst_n) begin
+      rst_n = 1'b1;
+      reset_end_edge = edge_count + 1;
+    end
+
+    // match_ready for the next edge
+    if (!checks_enabled)
+      match_ready = 1'b0;
+    else if (ready_mode == 2)
+      match_ready = random_percent(ready_percent);
+    else
+      match_ready = (ready_mode == 1);
+
+    observe_outputs();
+    drive_inputs();
+  end
+
+  // TEST HELPERS
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(input logic [DATA_BITS-1:0] data, input logic [TAG_BITS-1:0] tag);
+    while (west_slot_full)
+      @(posedge clk);
+    west_slot_data = data;
+    west_slot_tag = tag;
+    west_slot_full = 1'b1;
+    @(posedge clk);
+    while (west_slot_full)
+      @(posedge clk);
+  endtask
+
+  function automatic logic [DATA_BITS-1:0] random_data();
+    logic [DATA_BITS-1:0] data;
+    for (int i = 0; i < 4; i++)
+      data[32 * i +: 32] = next_random();
+    return data;
+  endfunction
+
+  // Next chunk of the context's stream; a first chunk starts a new flow.
+  function automatic logic [TAG_BITS-1:0] stream_tag(input int engine, input int context_number,
+                                                     input bit first, input int last_byte);
+    int p;
+    p = pair(engine, context_number);
+    first |= need_first[p];
+    need_first[p] = 1'b0;
+    if (first) begin
+      stream_flow[p] = next_flow;
+      next_flow = (next_flow + 1) % 65536;
+      stream_offset[p] = 0;
+    end
+    stream_offset[p]++;
+    return chunk_tag(cluster_id, engine, context_number, first, random_percent(10), stream_flow[p],
+                     stream_offset[p] - 1, last_byte);
+  endfunction
+
+  task automatic send_chunk(input int engine, input int context_number, input bit first,
+                            input int last_byte, input logic [DATA_BITS-1:0] data);
+    send(data, stream_tag(engine, context_number, first, last_byte));
+  endtask
+
+  // Dropped transfers carry a serial number in their flow field.
+  function automatic logic [TAG_BITS-1:0] bad_tag(input int engine, input int code);
+    logic [TAG_BITS-1:0] tag;
+    error_serial = (error_serial + 1) % 16384;
+    if (code == ERROR_TABLE_CODE) begin
+      tag = table_tag(cluster_id, engine, 3, 0, 1'b1);
+      tag[33:20] = 14'(error_serial);
+    end else begin
+      tag = chunk_tag(cluster_id, engine, 0, 1'b0, 1'b0, error_serial, 0, 0);
+      tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO] = 4'(random_range(C, 15));
+      tag[TAG_FIRST] = random_percent(50);
+      tag[TAG_OFFSET_HI:TAG_OFFSET_LO] = 16'(random_range(0, 65535));
+      tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO] = 4'(random_range(0, 15));
+    end
+    return tag;
+  endfunction
+
+  // Chunks, table writes and bad transfers for other clusters.
+  function automatic logic [TAG_BITS-1:0] foreign_tag();
+    logic [TAG_BITS-1:0] tag;
+    tag[47:32] = 16'(next_random());
+    tag[31:0] = next_random();
+    tag[TAG_CLUSTER_HI:TAG_CLUSTER_LO] = cluster_id + 2'(random_range(1, 3));
+    return tag;
+  endfunction
+
+  task automatic load_group(input int engine, input dfa_group group, input bit noise);
+    if (group.states == 0)
+      fail($sformatf("empty rule group for engine %0d", engine));
+    engines[engine].group = group;
+    for (int c = 0; c < 16; c++)
+      need_first[pair(engine, c)] = 1'b1;
+    for (int a = 0; a < 256; a++) begin
+      if (group.pointer_used[a]) begin
+        table_queue_data.push_back(group.pointer_image[a]);
+        table_queue_tag.push_back(table_tag(cluster_id, engine, TABLE_POINTER, a, noise));
+        table_pending[engine]++;
+      end
+      if (group.even_used[a]) begin
+        table_queue_data.push_back(group.even_image[a]);
+        table_queue_tag.push_back(table_tag(cluster_id, engine, TABLE_EVEN, a, noise));
+        table_pending[engine]++;
+      end
+      if (group.odd_used[a]) begin
+        table_queue_data.push_back(group.odd_image[a]);
+        table_queue_tag.push_back(table_tag(cluster_id, engine, TABLE_ODD, a, noise));
+        table_pending[engine]++;
+      end
+    end
+  endtask
+
+  task automatic wait_tables();
+    while (table_queue_tag.size() > 0 || west_slot_full)
+      @(posedge clk);
+  endtask
+
+  function automatic bit engine_idle(input int engine);
+    for (int c = 0; c < C; c++) begin
+      if (outstanding_length[pair(engine, c)].size() != 0 || expected[pair(engine, c)].size() != 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engine_idle(e))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!all_quiet() || west_slot_full || table_queue_tag.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        int missing;
+        int owed;
+        missing = 0;
+        owed = 0;
+        for (int p = 0; p < PAIRS; p++) begin
+          missing += expected[p].size();
+          owed += outstanding_length[p].size();
+        end
+        fail($sformatf("%s: %0d records and %0d credits still missing after %0d cycles",
+                       what, missing, owed, limit));
+        return;
+      end
+    end
+  endtask
+
+  // A bad chunk into each idle engine that still owes error records, so the
+  // drop count comes out.
+  task automatic flush_errors();
+    int saved_mode;
+    saved_mode = ready_mode;
+    ready_mode = 1;
+    wait_quiet(4000, "drain before error flush");
+    for (int e = 0; e < ENGINES; e++) begin
+      if (error_sent[e].size() > 0)
+        send(random_data(), bad_tag(e, ERROR_CONTEXT_RANGE));
+    end
+    for (int waited = 0; waited < 200; waited++) begin
+      bit empty;
+      empty = 1'b1;
+      for (int e = 0; e < ENGINES; e++)
+        empty &= (error_sent[e].size() == 0);
+      if (empty)
+        break;
+      @(posedge clk);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (error_sent[e].size() > 0)
+        fail($sformatf("engine %0d: %0d dropped transfers never reported", e, error_sent[e].size()));
+    end
+    ready_mode = saved_mode;
+  endtask
+
+  task automatic finish_run();
+    ready_mode = 1;
+    lane_percent = 0;
+    wait_quiet(6000, "final drain");
+    flush_errors();
+    cycles(40);
+    for (int p = 0; p < PAIRS; p++) begin
+      if (p % 16 < C && credits[p] != 2)
+        fail($sformatf("engine %0d context %0d holds %0d credits at the end", p / 16, p % 16, credits[p]));
+    end
+    if (match_valid !== 1'b0)
+      fail("match_valid high on an idle cluster");
+    if (error_records + drop_count_total != errors_sent)
+      fail($sformatf("error records %0d plus drop counts %0d differ from the %0d errors sent",
+                     error_records, drop_count_total, errors_sent));
+    $display("FIGURE cycles %0d", edge_count);
+    $display("SUMMARY chunks %0d, credits %0d, matches %0d, errors sent %0d, error records %0d, drop counts %0d",
+             chunks_sent, credits_received, matches_received, errors_sent, error_records, drop_count_total);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", failures);
+    end
+    $finish;
+  endtask
+
+  // RULE GROUPS
+  function automatic dfa_group make_random_group(input int min_states, input int max_states,
+                                            input int max_length, input int accept_percent,
+                                            input int long_percent);
+    dfa_group group;
+    int       states;
+    do begin
+      // The count goes through a variable because a function call as the
+      // constructor's argument arrived as 0 in Verilator.
+      states = random_range(min_states, max_states);
+      group = new(states);
+      group.random_group(0, max_length, accept_percent, long_percent);
+    end while (!group.place(random_range(0, 511)));
+    group.pack();
+    return group;
+  endfunction
+
+  // Short rows; only the range [magic, magic] accepts.
+  function automatic dfa_group magic_group(input int states, input int magic);
+    dfa_group group;
+    group = new(states);
+    for (int s = 0; s < states; s++) begin
+      range_t row [$];
+      bit     uppers [256];
+      foreach (uppers[b])
+        uppers[b] = 1'b0;
+      uppers[magic] = 1'b1;
+      if (magic > 0)
+        uppers[magic - 1] = 1'b1;
+      repeat (random_range(0, 5))
+        uppers[random_range(0, 254)] = 1'b1;
+      for (int b = 0; b < 256; b++) begin
+        if (uppers[b]) begin
+          range_t item;
+          item.upper = 8'(b);
+          item.target = 10'(random_range(0, states - 1));
+          item.accept = (b == magic);
+          row.push_back(item);
+        end
+      end
+      group.set_row(s, random_range(0, states - 1), 1'b0, row, -1);
+    end
+    void'(group.place(random_range(0, 511)));
+    group.pack();
+    return group;
+  endfunction
+
+  // Every transition accepts.
+  function automatic dfa_group accept_all_group(input int states);
+    dfa_group group;
+    group = new(states);
+    group.random_group(0, 7, 100, 0);
+    for (int s = 0; s < states; s++)
+      group.default_accept[s] = 1'b1;
+    void'(group.place(random_range(0, 511)));
+    group.pack();
+    return group;
+  endfunction
+
+  // Chunk with exactly one magic byte.
+  function automatic logic [DATA_BITS-1:0] magic_data(input int magic, input int last_byte);
+    logic [DATA_BITS-1:0] data;
+    data = random_data();
+    for (int i = 0; i < 16; i++) begin
+      if (data[8 * i +: 8] == 8'(magic))
+        data[8 * i +: 8] = 8'(magic + 1);
+    end
+    data[8 * random_range(0, last_byte) +: 8] = 8'(magic);
+    return data;
+  endfunction
+
+  // TRAFFIC
+  // One chunk a cycle to a random engine and context that holds a credit,
+  // mixed with dropped and foreign transfers at the traffic_* percentages.
+  int traffic_engine_mask = 8'hFF;
+  int traffic_first_percent = 20;
+  int traffic_full_percent = 50;
+  int traffic_bad_percent = 0;
+  int traffic_foreign_percent = 0;
+  int traffic_idle_percent = 10;
+  int traffic_magic [ENGINES];
+
+  task automatic random_traffic(input int count);
+    for (int n = 0; n < count; n++) begin
+      int choices [$];
+      int p;
+      int last_byte;
+      bit first;
+      if (random_percent(traffic_idle_percent)) begin
+        @(posedge clk);
+        continue;
+      end
+      if (random_percent(traffic_foreign_percent)) begin
+        send(random_data(), foreign_tag());
+        continue;
+      end
+      if (random_percent(traffic_bad_percent)) begin
+        send_bad(random_range(0, ENGINES - 1));
+        continue;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!traffic_engine_mask[e] || table_pending[e] > 0)
+          continue;
+        for (int c = 0; c < C; c++) begin
+          if (credits[pair(e, c)] > 0)
+            choices.push_back(pair(e, c));
+        end
+      end
+      if (choices.size() == 0) begin
+        @(posedge clk);
+        continue;
+      end
+      p = choices[random_range(0, choices.size() - 1)];
+      last_byte = random_percent(traffic_full_percent) ? 15 : random_range(0, 15);
+      first = random_percent(traffic_first_percent);
+      send_chunk(p / 16, p % 16, first, last_byte,
+                 traffic_magic[p / 16] >= 0 ? magic_data(traffic_magic[p / 16], last_byte) : random_data());
+    end
+  endtask
+
+  // Code 2 needs two full slots: two long chunks into an idle context and
+  // the third right behind them.
+  task automatic send_bad(input int engine);
+    int code;
+    code = random_range(1, 3);
+    if (code == ERROR_NO_SLOT) begin
+      for (int c = 0; c < C; c++) begin
+        int p;
+        p = pair(engine, c);
+        if (credits[p] == 2 && table_pending[engine] == 0) begin
+          logic [TAG_BITS-1:0] tag;
+          send_chunk(engine, c, 1'b1, 15, random_data());
+          send_chunk(engine, c, 1'b0, 15, random_data());
+          tag = chunk_tag(cluster_id, engine, c, 1'b0, 1'b0, 16'hC000 | error_serial, 0, 0);
+          tag[TAG_FIRST] = random_percent(50);
+          tag[TAG_OFFSET_HI:TAG_OFFSET_LO] = 16'(random_range(0, 65535));
+          tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO] = 4'(random_range(0, 15));
+          send(random_data(), tag);
+          error_serial = (error_serial + 1) % 16384;
+          return;
+        end
+      end
+      code = ERROR_CONTEXT_RANGE;
+    end
+    send(random_data(), bad_tag(engine, code));
+  endtask
+
+  // THROUGHPUT
+  // Bytes of the chunks credited between two credits, so that the window
+  // starts and ends on the same phase of the traffic.
+  function automatic real window_rate(input int first, input int count, output int bytes,
+                                      output int span, output int passes);
+    bytes = 0;
+    passes = 0;
+    for (int i = first + 1; i <= first + count; i++) begin
+      bytes += log_credit_bytes[i];
+      passes += log_credit_passes[i];
+    end
+    span = log_credit_edge[first + count] - log_credit_edge[first];
+    return real'(bytes) / real'(span);
+  endfunction
+
+  function automatic real gbps(input real bytes_per_cycle);
+    return bytes_per_cycle * 8.0 / period_ns;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int window;
+    int index;
+    int bytes;
+    int span;
+    int passes;
+    real rate;
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = 8'hA5;
+      load_group(e, magic_group(16, 8'hA5), 1'b1);
+    end
+    wait_tables();
+    ready_mode = 1;
+    lane_percent = 20;
+    logging = 1'b1;
+    index = 0;
+    for (int n = 0; n < 3600; n++) begin
+      int p;
+      int tries;
+      bit first;
+      tries = 0;
+      do begin
+        p = pair(index % ENGINES, (index / ENGINES) % C);
+        index++;
+        tries++;
+      end while (credits[p] == 0 && tries < ENGINES * C);
+      if (credits[p] == 0) begin
+        @(posedge clk);
+        continue;
+      end
+      first = stream_offset[p] == 0 || random_percent(2);
+      send_chunk(p / 16, p % 16, first, 15, magic_data(8'hA5, 15));
+    end
+    logging = 1'b0;
+
+    // a whole number of rounds of every context
+    window = ENGINES * C * ((1024 + ENGINES * C - 1) / (ENGINES * C));
+    index = 0;
+    while (index < log_credit_edge.size() && log_credit_edge[index] < log_credit_edge[0] + 800)
+      index++;
+    if (index + window + 1 > log_credit_edge.size()) begin
+      fail($sformatf("only %0d credits logged", log_credit_edge.size()));
+    end else begin
+      rate = window_rate(index, window, bytes, span, passes);
+      $display("workload: %0d bytes in %0d cycles from edge %0d, %.4f bytes per cycle",
+               bytes, span, log_credit_edge[index], rate);
+      $display("FIGURE throughput_gbps %.3f", gbps(rate));
+      if (span > bytes / ENGINES + 2)
+        fail($sformatf("cluster scans %.4f bytes per cycle, below one per engine", rate));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    for (int e = 0; e < ENGINES; e++) begin
+      int       accept_percent;
+      dfa_group group;
+      traffic_magic[e] = -1;
+      accept_percent = random_range(5, 30);
+      group = make_random_group(2, 60, 14, accept_percent, 5);
+      load_group(e, group, random_percent(50));
+    end
+    wait_tables();
+    lane_percent = 30;
+    traffic_foreign_percent = 5;
+    traffic_bad_percent = 2;
+    for (int phase = 0; phase < 8; phase++) begin
+      ready_mode = random_range(0, 2);
+      ready_percent = random_range(10, 90);
+      traffic_first_percent = random_range(0, 60);
+      traffic_full_percent = random_range(0, 100);
+      traffic_idle_percent = random_range(0, 40);
+      traffic_engine_mask = random_percent(30) ? random_range(1, 255) : 255;
+      if (ready_mode == 0)
+        random_traffic(random_range(50, 300));
+      else
+        random_traffic(random_range(300, 900));
+
+      // new rule group on one engine once its contexts are idle
+      if (phase % 3 == 2) begin
+        int engine;
+        engine = random_range(0, ENGINES - 1);
+        traffic_engine_mask = 255 & ~(1 << engine);
+        ready_mode = 1;
+        while (!engine_idle(engine))
+          random_traffic(1);
+        load_group(engine, make_random_group(2, 60, 14, random_range(5, 30), 5), 1'b1);
+      end
+    end
+    finish_run();
+  endtask
+
+  // Rows of the listed lengths behind a dispatcher row: byte k in any
+  // dispatcher state moves to test row k+1, and the byte after it is the
+  // byte under test. Every other state shares the dispatcher row.
+  int table_lengths [6] = '{0, 7, 8, 12, 13, 255};
+
+  function automatic dfa_group table_group(input int base);
+    dfa_group group;
+    range_t   dispatch [$];
+    group = new(STATES);
+    for (int k = 0; k < 12; k++) begin
+      range_t item;
+      item.upper = 8'(k);
+      item.target = 10'(k + 1);
+      item.accept = 1'b0;
+      dispatch.push_back(item);
+    end
+    group.states = 13;
+    group.set_row(0, 0, 1'b0, dispatch, random_range(0, 5));
+    for (int k = 0; k < 12; k++) begin
+      range_t row [$];
+      int     length;
+      bit     taken [256];
+      int     count;
+      int     missing;
+      int     default_target;
+      length = table_lengths[k / 2];
+      foreach (taken[b])
+        taken[b] = 1'b0;
+      // the long row with offset 0 leaves only the default above 254
+      missing = (k == 10) ? 255 : random_range(0, 255);
+      count = 0;
+      while (count < length) begin
+        int b;
+        b = (length == 255) ? count + (count >= missing ? 1 : 0) : random_range(0, 254);
+        if (!taken[b]) begin
+          taken[b] = 1'b1;
+          count++;
+        end
+      end
+      for (int b = 0; b < 256; b++) begin
+        if (taken[b]) begin
+          range_t item;
+          item.upper = 8'(b);
+          item.target = 10'(random_range(13, STATES - 1));
+          item.accept = random_percent(80);
+          row.push_back(item);
+        end
+      end
+      default_target = random_range(13, STATES - 1);
+      group.set_row(k + 1, default_target, random_percent(80), row, (k % 2) ? 5 : 0);
+    end
+    void'(group.place(base));
+    for (int s = 13; s < STATES; s++) begin
+      group.default_state[s] = 10'(random_range(0, 12) == 0 ? 0 : random_range(13, STATES - 1));
+      group.default_accept[s] = 1'b0;
+      group.row_first[s] = group.row_first[0];
+      group.row_length[s] = group.row_length[0];
+      group.row_offset[s] = group.row_offset[0];
+      group.row_word[s] = group.row_word[0];
+    end
+    group.states = STATES;
+    group.pack();
+    return group;
+  endfunction
+
+  // Bytes that probe row k+1: both ends of every range, the default, and
+  // each pass boundary.
+  function automatic void table_probes(input dfa_group group, input int k, ref int probes [$]);
+    int s;
+    int length;
+    int offset;
+    bit probe_range [256];
+    s = k + 1;
+    length = group.row_length[s];
+    offset = group.row_offset[s];
+    probes.push_back(0);
+    probes.push_back(255);
+    probes.push_back(random_range(0, 255));
+    foreach (probe_range[r])
+      probe_range[r] = (length <= 13);
+    if (length > 0) begin
+      probe_range[0] = 1'b1;
+      probe_range[1] = 1'b1;
+      probe_range[length / 2] = 1'b1;
+      probe_range[length - 1] = 1'b1;
+      if (length > 1)
+        probe_range[length - 2] = 1'b1;
+    end
+    for (int p = 0; 12 * p - offset + 11 < length; p++) begin
+      probe_range[12 * p - offset + 11] = 1'b1;
+      if (12 * p - offset + 12 < length)
+        probe_range[12 * p - offset + 12] = 1'b1;
+    end
+    for (int r = 0; r < length; r++) begin
+      if (probe_range[r]) begin
+        probes.push_back(group.ranges[group.row_first[s] + r].upper);
+        probes.push_back(r == 0 ? 0 : group.ranges[group.row_first[s] + r - 1].upper + 1);
+      end
+    end
+    if (length > 0 && group.ranges[group.row_first[s] + length - 1].upper < 255)
+      probes.push_back(group.ranges[group.row_first[s] + length - 1].upper + 1);
+  endfunction
+
+  task automatic test_tables();
+    dfa_group groups [ENGINES];
+    int probes [ENGINES][$];
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      groups[e] = table_group((e < 4) ? random_range(495, 511) : random_range(0, 511));
+      // one word is written twice in a row; the second write must stand
+      table_queue_data.push_back(random_data());
+      table_queue_tag.push_back(table_tag(cluster_id, e, TABLE_POINTER, 0, 1'b1));
+      table_pending[e]++;
+      load_group(e, groups[e], 1'b1);
+    end
+    wait_tables();
+    lane_percent = 10;
+    ready_mode = 2;
+    ready_percent = 70;
+
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < 12; k++) begin
+        int row_probes [$];
+        table_probes(groups[e], k, row_probes);
+        foreach (row_probes[i]) begin
+          probes[e].push_back(k);
+          probes[e].push_back(row_probes[i]);
+        end
+      end
+
+    // pairs of bytes, eight to a chunk, from state 0
+    for (int round = 0; round < 4000; round++) begin
+      int choices [$];
+      int e;
+      int c;
+      logic [DATA_BITS-1:0] data;
+      int last_byte;
+      for (int engine = 0; engine < ENGINES; engine++)
+        for (int context_number = 0; context_number < C; context_number++)
+          if (probes[engine].size() > 0 && credits[pair(engine, context_number)] > 0)
+            choices.push_back(pair(engine, context_number));
+      if (choices.size() == 0) begin
+        bit done;
+        done = 1'b1;
+        for (int engine = 0; engine < ENGINES; engine++)
+          done &= probes[engine].size() == 0;
+        if (done)
+          break;
+        @(posedge clk);
+        continue;
+      end
+      e = choices[random_range(0, choices.size() - 1)];
+      c = e % 16;
+      e = e / 16;
+      data = random_data();
+      last_byte = -1;
+      for (int i = 0; i < 16 && probes[e].size() > 0; i++) begin
+        data[8 * i +: 8] = 8'(probes[e].pop_front());
+        last_byte = i;
+      end
+      // the state after a test row's byte shares the dispatcher row
+      send_chunk(e, c, 1'b1, last_byte, data);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (probes[e].size() > 0)
+        fail($sformatf("engine %0d: %0d probe bytes never sent", e, probes[e].size()));
+    end
+    finish_run();
+  endtask
+
+  task automatic test_backpressure();
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      load_group(e, make_random_group(4, 30, 10, 50, 3), 1'b0);
+    end
+    wait_tables();
+    lane_percent = 20;
+    traffic_idle_percent = 5;
+    for (int phase = 0; phase < 6; phase++) begin
+      ready_mode = 0;
+      random_traffic(400);
+      cycles(600);
+      ready_mode = 2;
+      ready_percent = random_range(5, 60);
+      random_traffic(500);
+      ready_mode = 1;
+      random_traffic(200);
+    end
+    finish_run();
+  endtask
+
+  // DR1: with match_ready low the engine fills its queue; four records
+  // are let out, so the queue holds six while the next four lookups issue
+  // on four successive cycles. A bad chunk is aimed at the cycle of the
+  // fourth issue, where it must be counted, and swept around it.
+  task automatic last_entry_trial(input int engine, input int contexts, input int delay);
+    int records_before;
+    ready_mode = 0;
+    for (int c = 0; c < contexts; c++)
+      send_chunk(engine, c, 1'b1, 15, random_data());
+    cycles(120);
+    if (match_valid !== 1'b1)
+      fail("match port not stalled with records waiting");
+
+    // release exactly four records, then stall again
+    @(posedge clk);
+    ready_mode = 1;
+    fork
+      begin
+        cycles(4);
+        ready_mode = 0;
+      end
+      begin
+        if (delay > 0)
+          cycles(delay);
+        send(random_data(), bad_tag(engine, ERROR_CONTEXT_RANGE));
+      end
+    join
+    cycles(60);
+    ready_mode = 1;
+    wait_quiet(2000, "last entry trial");
+    records_before = drop_count_total;
+    flush_errors();
+    $display("last entry trial engine %0d, %0d contexts, bad chunk %0d cycles after release: error %s",
+             engine, contexts, delay, drop_count_total > records_before ? "counted" : "queued");
+  endtask
+
+  task automatic test_errors();
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      load_group(e, make_random_group(4, 30, 8, 60, 2), 1'b1);
+    end
+    wait_tables();
+    lane_percent = 10;
+
+    // bad transfers while back-pressure keeps queues near full
+    traffic_bad_percent = 8;
+    traffic_foreign_percent = 3;
+    traffic_idle_percent = 5;
+    for (int phase = 0; phase < 4; phase++) begin
+      ready_mode = 2;
+      ready_percent = random_range(5, 30);
+      random_traffic(700);
+      ready_mode = 0;
+      random_traffic(150);
+    end
+    traffic_bad_percent = 0;
+    traffic_foreign_percent = 0;
+    flush_errors();
+
+    // error record against the last free entry
+    load_group(3, accept_all_group(4), 1'b0);
+    load_group(4, accept_all_group(4), 1'b0);
+    wait_tables();
+    for (int delay = 0; delay < 14; delay++)
+      last_entry_trial(3, 4, delay);
+    for (int delay = 0; delay < 16; delay += 2)
+      last_entry_trial(4, 4, delay);
+    for (int delay = 0; delay < 12; delay += 3)
+      last_entry_trial(7, C, delay);
+    for (int delay = 0; delay < 14; delay += 2)
+      last_entry_trial(3, 3, delay);
+    finish_run();
+  endtask
+
+  task automatic fill_for_reset();
+    ready_mode = 0;
+    lane_percent = 30;
+    traffic_full_percent = 100;
+    traffic_idle_percent = 0;
+    random_traffic(ENGINES * C * 2 + 20);
+    cycles(150);
+  endtask
+
+  task automatic test_reset();
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      load_group(e, make_random_group(4, 40, 10, 40, 3), 1'b0);
+    end
+    wait_tables();
+
+    for (int trial = 0; trial < 3; trial++) begin
+      int hold;
+      int engine;
+      int context_number;
+      hold = (trial == 0) ? RESET_LOW_EDGES : (trial == 1 ? 13 : 5);
+      fill_for_reset();
+
+      // reset with everything full; a stale record would show once ready rises
+      @(posedge clk);
+      reset_request = 1'b1;
+      lane_percent = 0;
+      ready_mode = (trial == 1) ? 1 : 0;
+      cycles(hold);
+      reset_request = 1'b0;
+
+      // first chunk at the second high edge, from state 0 without a first bit
+      engine = random_range(0, ENGINES - 1);
+      context_number = random_range(0, C - 1);
+      lane_slot_index = (cluster_id + 1) % 4;
+      lane_slot_value = 8'h80 | 8'(next_random());
+      lane_slot_full = 1'b1;
+      send(random_data(), chunk_tag(cluster_id, engine, context_number, 1'b0, 1'b0,
+                                    next_flow, 0, 15));
+      if (last_send_edge != reset_end_edge + RESET_FIRST_EDGE - 1)
+        fail($sformatf("first chunk after reset went at edge %0d, reset ended at edge %0d",
+                       last_send_edge, reset_end_edge));
+      $display("reset %0d: low for %0d edges from edge %0d, first chunk sampled at edge %0d",
+               trial, hold, reset_start_edge, last_send_edge);
+
+      // two credits for every context again
+      ready_mode = 1;
+      traffic_full_percent = 50;
+      traffic_idle_percent = 5;
+      for (int e = 0; e < ENGINES; e++)
+        for (int c = 0; c < C; c++)
+          while (credits[pair(e, c)] > 0)
+          begin
+            bit first;
+            first = random_percent(30);
+            send_chunk(e, c, first, random_range(0, 15), random_data());
+          end
+      lane_percent = 20;
+      ready_mode = 2;
+      random_traffic(300);
+      ready_mode = 1;
+      wait_quiet(3000, "after reset");
+    end
+    finish_run();
+  endtask
+
+  task automatic test_latency();
+    lane_percent = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      dfa_group group;
+      range_t   row [$];
+      range_t   item;
+      group = new(2);
+      item.upper = 8'h10;
+      item.target = 10'd1;
+      item.accept = 1'b1;
+      row.push_back(item);
+      group.set_row(0, 0, 1'b0, row, random_range(0, 5));
+      group.set_row(1, 0, 1'b0, row, random_range(0, 5));
+      void'(group.place(random_range(0, 511)));
+      group.pack();
+      load_group(e, group, 1'b0);
+    end
+    wait_tables();
+    ready_mode = 1;
+    cycles(20);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      int sent_edge;
+      int record_edge;
+      int east_edge;
+      logged_reset();
+      logging = 1'b1;
+      send_chunk(e, random_range(0, C - 1), 1'b1, 0, {120'h0, 8'h01});
+      sent_edge = last_send_edge;
+      cycles(40);
+      logging = 1'b0;
+      if (log_record_edge.size() != 1 || log_east_edge.size() != 1) begin
+        fail($sformatf("engine %0d: %0d records and %0d east chunks seen", e,
+                       log_record_edge.size(), log_east_edge.size()));
+        continue;
+      end
+      record_edge = log_record_edge[0];
+      east_edge = log_east_edge[0];
+      $display("LATENCY engine %0d column %0d: west to east %0d, west to record %0d, match register to port %0d",
+               e, column_of(e), east_edge - sent_edge, record_edge - sent_edge,
+               record_edge - sent_edge - WEST_TO_MATCH_REG);
+      if (east_edge - sent_edge != WEST_TO_EAST)
+        fail("west to east latency");
+      if (record_edge - sent_edge != west_to_port(e))
+        fail($sformatf("west to record latency %0d, expected %0d", record_edge - sent_edge, west_to_port(e)));
+      if (record_edge - sent_edge - WEST_TO_MATCH_REG > MATCH_REG_TO_PORT)
+        fail("match register to port latency above 5");
+    end
+    $display("FIGURE latency_west_to_east %0d", WEST_TO_EAST);
+    finish_run();
+  endtask
+
+  function automatic void logged_reset();
+    log_credit_edge.delete();
+    log_credit_bytes.delete();
+    log_credit_passes.delete();
+    log_credit_context.delete();
+    log_record_edge.delete();
+    log_record_engine.delete();
+    log_east_edge.delete();
+    foreach (records_per_engine[e])
+      records_per_engine[e] = 0;
+  endfunction
+
+  // Records per cycle at the match port, over a window of records.
+  task automatic accept_all_phase(input int engine_mask, input int count, output real rate);
+    int index;
+    int span;
+    logged_reset();
+    logging = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      int choices [$];
+      int p;
+      bit first;
+      for (int e = 0; e < ENGINES; e++)
+        for (int c = 0; c < C; c++)
+          if (engine_mask[e] && credits[pair(e, c)] > 0)
+            choices.push_back(pair(e, c));
+      if (choices.size() == 0) begin
+        @(posedge clk);
+        continue;
+      end
+      p = choices[random_range(0, choices.size() - 1)];
+      first = random_percent(5);
+      send_chunk(p / 16, p % 16, first, 15, random_data());
+    end
+    logging = 1'b0;
+    index = 0;
+    while (index < log_record_edge.size() && log_record_edge[index] < log_record_edge[0] + 300)
+      index++;
+    if (index + 801 > log_record_edge.size()) begin
+      fail($sformatf("only %0d records logged", log_record_edge.size()));
+      rate = 0.0;
+    end else begin
+      int share [ENGINES];
+      span = log_record_edge[index + 800] - log_record_edge[index];
+      rate = 800.0 / real'(span);
+      foreach (share[e])
+        share[e] = 0;
+      for (int i = index + 1; i <= index + 800; i++)
+        share[log_record_engine[i]]++;
+      $display("accept_all engines %b: 800 records in %0d cycles, shares %p", 8'(engine_mask), span, share);
+      if (engine_mask == 255) begin
+        foreach (share[e])
+          if (share[e] < 90 || share[e] > 110)
+            fail($sformatf("engine %0d got %0d of 800 records under contention", e, share[e]));
+      end
+    end
+    ready_mode = 1;
+    wait_quiet(6000, "accept_all drain");
+  endtask
+
+  task automatic test_accept_all();
+    real engine_rate;
+    real cluster_rate;
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      load_group(e, accept_all_group(random_range(2, 8)), 1'b0);
+    end
+    wait_tables();
+    ready_mode = 1;
+    lane_percent = 10;
+    accept_all_phase(8'h01 << random_range(0, 7), 1600, engine_rate);
+    $display("FIGURE accept_all_engine_gbps %.3f", gbps(engine_rate));
+    if (engine_rate < 0.99)
+      fail($sformatf("one engine accepting every byte scans %.3f bytes per cycle", engine_rate));
+    accept_all_phase(8'hFF, 1600, cluster_rate);
+    $display("FIGURE accept_all_cluster_gbps %.3f", gbps(cluster_rate));
+    if (cluster_rate < 0.99)
+      fail($sformatf("match port carries %.3f records per cycle under contention", cluster_rate));
+    finish_run();
+  endtask
+
+  // DR6: state 0 has a long row; some contexts send bytes near its top,
+  // which take about ten passes, the others bytes in its first ranges. The
+  // short-row contexts must keep their share of the issue slots.
+  task automatic test_long_rows();
+    int long_contexts;
+    int index;
+    int short_credits [$];
+    int window;
+    int span;
+    int short_bytes;
+    int all_bytes;
+    int passes;
+    real short_rate;
+    long_contexts = 2;
+    for (int e = 0; e < ENGINES; e++) begin
+      dfa_group group;
+      range_t   row [$];
+      group = new(2);
+      for (int r = 0; r < 120; r++) begin
+        range_t item;
+        item.upper = 8'(2 * r + 1);
+        item.target = 10'd0;
+        item.accept = (r == 3 || r == 118);
+        row.push_back(item);
+      end
+      group.set_row(0, 0, 1'b0, row, random_range(0, 5));
+      group.set_row(1, 0, 1'b0, row, random_range(0, 5));
+      void'(group.place(random_range(0, 511)));
+      group.pack();
+      load_group(e, group, 1'b0);
+    end
+    wait_tables();
+    ready_mode = 1;
+    logged_reset();
+    logging = 1'b1;
+    index = 0;
+    for (int n = 0; n < 4200; n++) begin
+      int p;
+      int tries;
+      bit long_row;
+      logic [DATA_BITS-1:0] data;
+      tries = 0;
+      do begin
+        p = pair(index % ENGINES, (index / ENGINES) % C);
+        index++;
+        tries++;
+      end while (credits[p] == 0 && tries < ENGINES * C);
+      if (credits[p] == 0) begin
+        @(posedge clk);
+        continue;
+      end
+      long_row = p % 16 < long_contexts;
+      for (int i = 0; i < 16; i++) begin
+        int b;
+        b = long_row ? random_range(200, 235) : random_range(0, 11);
+        data[8 * i +: 8] = 8'((!long_row && b >= 6) ? b + 2 : b);
+      end
+      data[8 * random_range(0, long_row ? 3 : 15) +: 8] = long_row ? 8'd237 : 8'd7;
+      send_chunk(p / 16, p % 16, 1'b1, long_row ? 3 : 15, data);
+    end
+    logging = 1'b0;
+
+    // window over the credits of short-row contexts, a whole number of rounds
+    foreach (log_credit_context[i])
+      if (log_credit_context[i] >= long_contexts && log_credit_edge[i] >= log_credit_edge[0] + 1200)
+        short_credits.push_back(i);
+    window = (C - long_contexts) * ENGINES * 8;
+    if (short_credits.size() <= window) begin
+      fail($sformatf("only %0d short-row credits logged", short_credits.size()));
+    end else begin
+      span = log_credit_edge[short_credits[window]] - log_credit_edge[short_credits[0]];
+      short_bytes = 0;
+      all_bytes = 0;
+      passes = 0;
+      for (int i = short_credits[0] + 1; i <= short_credits[window]; i++) begin
+        all_bytes += log_credit_bytes[i];
+        passes += log_credit_passes[i];
+        if (log_credit_context[i] >= long_contexts)
+          short_bytes += log_credit_bytes[i];
+      end
+      short_rate = real'(short_bytes) / real'(span) / ENGINES;
+      $display("long_rows: %0d of %0d contexts on rows of 120 ranges; in %0d cycles %0d bytes, %0d of them on short rows (%.4f per engine cycle), %0d passes",
+               long_contexts, C, span, all_bytes, short_bytes, short_rate, passes);
+      $display("FIGURE long_rows_gbps %.3f", gbps(real'(all_bytes) / real'(span)));
+      if (short_rate < 0.99 * real'(C - long_contexts) / real'(C > LOOP_STAGES ? C : LOOP_STAGES))
+        fail("short-row contexts lose issue slots while others make extra passes");
+    end
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    trace = $test$plusargs("trace");
+    for (int e = 0; e < ENGINES; e++) begin
+      engines[e] = new();
+      table_pending[e] = 0;
+      traffic_magic[e] = -1;
+      records_per_engine[e] = 0;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      credits[p] = (p % 16 < C) ? 2 : 0;
+      stream_flow[p] = 0;
+      stream_offset[p] = 0;
+      need_first[p] = 1'b0;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      east_expect_valid[i] = 1'b0;
+      east_expect_data[i] = '0;
+      east_expect_tag[i] = '0;
+      lane_history[i] = '0;
+    end
+    cluster_id = 2'(random_range(0, 3));
+    $display("test %s, seed %0d, CONTEXTS %0d, cluster %0d, period %.3f ns", test_name, seed, C, cluster_id,
+             period_ns);
+
+    reset_request = 1'b1;
+    repeat (8) @(posedge clk);
+    reset_request = 1'b0;
+    repeat (3) @(posedge clk);
+
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "tables":       test_tables();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "reset":        test_reset();
+      "latency":      test_latency();
+      "accept_all":   test_accept_all();
+      "long_rows":    test_long_rows();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
