@@ -13,3 +13,7 @@
 proc stage_checks {args} {
   check_run -allow {STA-1122:XOR2x STA-1122:XNOR2x STA-1556 DRT-9890:DENSITY} $args
 }
+
+# Constraint-reading warnings that the flow lets pass: with the fast corner loaded, reading the
+# SDC repeats the XOR arcs' STA-1122 notes above.
+set ::expected_constraint_warnings {STA-1122}
