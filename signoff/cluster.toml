@@ -1,4 +1,4 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_bumps.toml"]
 design = "design.json"
 patience = 3.0
 

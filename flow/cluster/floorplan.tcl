@@ -20,7 +20,10 @@ proc snap {value step} { expr {$step * ceil($value / $step - 1e-6)} }
 set margin [snap $::env(EDGE_MARGIN) $grid]
 set channel [snap $::env(COLUMN_CHANNEL) $grid]
 set spine_height [snap $::env(SPINE_HEIGHT) $row_height]
-set die_width [expr {4 * $engine_width + 3 * $channel + 2 * $margin}]
+# The column pitch is snapped too, since the engine's width is no multiple of the grid: an
+# engine half an M5 pitch off its tracks leaves the router no access to some of its pins.
+set column_pitch [snap [expr {$engine_width + $channel}] $grid]
+set die_width [expr {3 * $column_pitch + $engine_width + 2 * $margin}]
 set spine_low [snap [expr {$::env(EDGE_MARGIN) + $engine_height}] $row_height]
 set spine_high [expr {$spine_low + $spine_height}]
 set die_height [snap [expr {$spine_high + $engine_height + $::env(EDGE_MARGIN)}] $row_height]
@@ -40,7 +43,7 @@ foreach inst [engines] {
         error "[$inst getName]: scan_in is on [$scan_net getName], not a scan_in port"
     }
     set column [expr {$number % 4}]
-    set x [expr {$margin + $column * ($engine_width + $channel)}]
+    set x [expr {$margin + $column * $column_pitch}]
     if {$number < 4} {
         place_macro -macro_name [$inst getName] -location [list $x [expr {$spine_low - $engine_height}]] \
             -orientation R0 -exact

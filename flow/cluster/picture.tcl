@@ -12,7 +12,8 @@ set hidden {}
 foreach layer {M8 M9 V7 V8} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden $out/$::env(STAGE).png
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$out/$::env(STAGE).png"}]
+save_image -resolution 0.25 {*}$hidden $picture
 
 # SPINE
 foreach region [[ord::get_db_block] getRegions] {
@@ -24,5 +25,5 @@ foreach region [[ord::get_db_block] getRegions] {
     foreach layer {M5 M6 M7 V5 V6} {
         lappend hidden -display_option [list Layers/$layer false]
     }
-    save_image -area $area -resolution 0.03 {*}$hidden $out/$::env(STAGE)_spine_west.png
+    save_image -area $area -resolution 0.03 {*}$hidden [file rootname $picture]_spine_west.png
 }

@@ -12,10 +12,21 @@ foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
 read_lef $::env(ENGINE_LEF)
-foreach lib $::env(LIBERTY) {
-    read_liberty $lib
+# From the clock tree on, each corner in CORNERS reads LIBERTY_<CORNER> and ENGINE_LIB_<CORNER>.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set name [string toupper $corner]
+        foreach lib [concat $::env(LIBERTY_$name) $::env(ENGINE_LIB_$name)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIBERTY) {
+        read_liberty $lib
+    }
+    read_liberty $::env(ENGINE_LIB)
 }
-read_liberty $::env(ENGINE_LIB)
 
 # STAGE FILES
 proc load_stage {name} {
@@ -38,7 +49,14 @@ proc read_constraints {} {
     # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    # Warnings that the tool hooks name as expected, such as those of the fast corner's extra
+    # arcs, are let through.
     set warnings [regexp -all -inline -line {^.*WARNING STA-.*$} $text]
+    if {[info exists ::expected_constraint_warnings]} {
+        foreach code $::expected_constraint_warnings {
+            set warnings [lsearch -all -inline -not $warnings "*$code*"]
+        }
+    }
     if {[llength $warnings]} {
         error "constraints: [join $warnings "; "]"
     }
