@@ -1,0 +1,241 @@
+# PROJECT CHECKS
+include tools/verify.mk
+
+VERIFY := $(BUILD)/verify
+VERIFY_THREADS := 2
+
+.PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad
+
+verify: verify-scan verify-reset verify-flat verify-clock verify-latency
+
+# LEVEL INPUTS
+# A full sign-off run leaves each level's final netlist and parasitics under
+# build/signoff/LEVEL. Until then both are written here from the level's latest database,
+# extracted where it is routed and estimated from the placement where it is only placed.
+VERIFY_SIGNOFF := $(BUILD)/signoff
+VERIFY_DB_engine := $(firstword $(wildcard $(BUILD)/engine/final.odb $(BUILD)/engine/9_place.odb))
+VERIFY_DB_cluster := $(firstword $(wildcard $(BUILD)/cluster/final.odb $(BUILD)/cluster/5_place.odb))
+VERIFY_LEFS_engine = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+VERIFY_LEFS_cluster = $(VERIFY_LEFS_engine) $(CLUSTER_ENGINE_LEF)
+
+# A sign-off run counts once it has written the netlist and both corners' parasitics.
+define verify_level
+ifeq ($(words $(wildcard $(addprefix $(VERIFY_SIGNOFF)/$(1)/,layout/final.v parasitics/SS.spef \
+    parasitics/FF.spef))),3)
+VERIFY_NETLIST_$(1) := $(VERIFY_SIGNOFF)/$(1)/layout/final.v
+VERIFY_SPEF_$(1)_slow := $(VERIFY_SIGNOFF)/$(1)/parasitics/SS.spef
+VERIFY_SPEF_$(1)_fast := $(VERIFY_SIGNOFF)/$(1)/parasitics/FF.spef
+VERIFY_SOURCE_$(1) := $(1) from the sign-off run in $(VERIFY_SIGNOFF)/$(1)
+else
+VERIFY_NETLIST_$(1) := $(VERIFY)/views/$(1)/final.v
+VERIFY_SPEF_$(1)_slow := $(VERIFY)/views/$(1)/parasitics.spef
+VERIFY_SPEF_$(1)_fast := $(VERIFY)/views/$(1)/parasitics.spef
+VERIFY_SOURCE_$(1) := $(1) from $(VERIFY_DB_$(1))
+
+# The database is followed by its content stamp, so that a check never starts the flow.
+$(VERIFY)/views/$(1)/final.v $(VERIFY)/views/$(1)/parasitics.spef &: \
+    $(call stamp,$(VERIFY_DB_$(1)) verify/level_views.tcl)
+	@test -n "$(VERIFY_DB_$(1))" || { echo "no database of the $(1) to verify"; exit 1; }
+	@mkdir -p $$(@D)
+	THREADS=$(VERIFY_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$$(VERIFY_LEFS_$(1))" \
+	  LIBERTY="$(SLOW_LIBS)" LEVEL_DB=$(VERIFY_DB_$(1)) OUT_NETLIST=$(VERIFY)/views/$(1)/final.v \
+	  OUT_SPEF=$(VERIFY)/views/$(1)/parasitics.spef \
+	  $(VERIFY_PNR_CMD) verify/level_views.tcl > $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
+	grep '^VIEWS' $$(@D)/views.log
+endif
+endef
+$(foreach level,engine cluster,$(eval $(call verify_level,$(level))))
+
+VERIFY_TOP_engine := dfa_engine
+VERIFY_TOP_cluster := dfa_cluster
+VERIFY_NETLISTS_engine = $(VERIFY_NETLIST_engine)
+VERIFY_NETLISTS_cluster = $(VERIFY_NETLIST_engine) $(VERIFY_NETLIST_cluster)
+
+# CELL MODELS
+# The scan shift runs on functional models built from the kit's Liberty files, the reset on
+# the kit's behavioural models. The clock gate and the SRAM, whose Liberty gives no
+# function, take the testbench's own models in both.
+VERIFY_MODELS := $(VERIFY)/models/cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+VERIFY_KIT_MODELS := $(VERIFY)/models/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+
+$(VERIFY)/models/kit_cells.v: $(call stamp,verify/kit_models.py)
+	@mkdir -p $(@D)
+	python3 verify/kit_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(VERIFY)/models/cells.v: $(call kit_libs,RVT LVT SLVT)
+	@mkdir -p $(@D)/liberty
+	for lib in $^; do zcat -f $$lib > $(@D)/liberty/$$(basename $$lib .gz); done
+	TMPDIR=/tmp yosys -q -l $(@D)/models.log \
+	  -p "$$(for lib in $(@D)/liberty/*.lib; do printf 'read_liberty -ignore_miss_func %s; ' $$lib; done) write_verilog -noattr $@"
+
+# SCAN SHIFT
+# Each chain is traced in the netlist, loaded with a random pattern through scan_in,
+# compared flop by flop with its polarity, and unloaded through scan_out.
+verify-scan: $(VERIFY)/scan/engine/scan.log $(VERIFY)/scan/cluster/scan.log
+	grep -h '^SCAN chains' $^
+
+define verify_scan
+$(VERIFY)/scan/$(1)/scan.log: $(VERIFY_NETLISTS_$(1)) $(VERIFY)/models/cells.v \
+    $(call stamp,verify/scan_shift.py verify/netlist.py $(VERIFY_MODELS))
+	@mkdir -p $$(@D)
+	echo "$(VERIFY_NETLISTS_$(1))" > $$(@D)/inputs.txt
+	python3 verify/scan_shift.py --top $(VERIFY_TOP_$(1)) $$(addprefix --netlist ,$(VERIFY_NETLISTS_$(1))) \
+	  --models $(VERIFY)/models/cells.v --out $$(@D) | tee $$(@D)/trace.txt
+	printf '%s\n' $(VERIFY_MODELS) $$(@D)/physical.v $(VERIFY_NETLISTS_$(1)) $$(@D)/scan_shift_tb.sv > $$(@D)/files.f
+	$(VERIFY_NETLIST_SIM_CMD) -f $$(@D)/files.f --top scan_shift_tb > $$@.tmp 2>&1 || { tail -25 $$@.tmp; exit 1; }
+	grep -q '^SCAN PASS' $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach level,engine cluster,$(eval $(call verify_scan,$(level))))
+
+# FOUR-STATE RESET
+# rst_n is held low for the four edges that the specification asks, then the level idles.
+# Every valid output, and each lane's valid bit of west_credit, must be known from the
+# fourth low edge on.
+verify-reset: $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log
+	grep -h '^RESET after' $^
+
+VERIFY_RESET_FLAGS_engine :=
+VERIFY_RESET_FLAGS_cluster := --control 'west_credit[7]' --control 'west_credit[15]' --control 'west_credit[23]' \
+  --control 'west_credit[31]'
+
+define verify_reset
+$(VERIFY)/reset/$(1)/reset.log: $(VERIFY_NETLISTS_$(1)) $(VERIFY)/models/kit_cells.v \
+    $(call stamp,verify/reset_x.py verify/netlist.py $(VERIFY_KIT_MODELS))
+	@mkdir -p $$(@D)
+	python3 verify/reset_x.py --top $(VERIFY_TOP_$(1)) $$(addprefix --netlist ,$(VERIFY_NETLISTS_$(1))) \
+	  --models $(VERIFY)/models/kit_cells.v --out $$(@D) $(VERIFY_RESET_FLAGS_$(1))
+	printf '%s\n' $(VERIFY_KIT_MODELS) $$(@D)/physical.v $(VERIFY_NETLISTS_$(1)) $$(@D)/reset_x_tb.sv > $$(@D)/files.f
+	$(VERIFY_NETLIST_SIM_CMD) -f $$(@D)/files.f --top reset_x_tb > $$@.tmp 2>&1 || { tail -25 $$@.tmp; exit 1; }
+	grep -q '^RESET PASS' $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach level,engine cluster,$(eval $(call verify_reset,$(level))))
+
+# FLAT TIMING
+# Both levels' netlists and parasitics in one session, the engines' by instance path,
+# for each mode at the slow and the fast corner, one corner a session.
+VERIFY_LIBS_slow = $(call kit_libs,RVT LVT SLVT) $(KIT_LIB)/fakeram_256x128.lib
+VERIFY_LIBS_fast = $(subst _SS_,_FF_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
+
+VERIFY_SDC_func := sdc/cluster_func.sdc
+VERIFY_SDC_scan_shift := sdc/cluster_scan_shift.sdc
+
+# Engine port budgets of each mode, from the engine's constraints. Only the valids
+# reach another engine through the top (a station's or collector's ready), so the
+# launch side of such a path takes the valids' budget.
+VERIFY_BUDGETS_func := chunk_* 555 rst_n 555 match_ready 722 credit_ready 722 scan_in 555 \
+  match_valid 850 match_data* 555 credit_valid 850 credit_context* 555 scan_out 700
+VERIFY_OUTPUT_BUDGET_func := 850
+VERIFY_BUDGETS_scan_shift := chunk_* 4000 rst_n 4000 match_ready 4000 credit_ready 4000 scan_in 4000 \
+  match_valid 8000 match_data* 4000 credit_valid 8000 credit_context* 4000 scan_out 4500
+VERIFY_OUTPUT_BUDGET_scan_shift := 8000
+
+VERIFY_TIMING_ENV = VERIFY_DIR=verify THREADS=$(VERIFY_THREADS)
+VERIFY_INPUTS_engine = INPUTS="$(VERIFY_SOURCE_engine)"
+VERIFY_INPUTS_cluster = INPUTS="$(VERIFY_SOURCE_engine); $(VERIFY_SOURCE_cluster)"
+
+verify-flat: $(foreach mode,func scan_shift,$(foreach corner,slow fast,$(VERIFY)/flat/$(mode)_$(corner)/summary.txt))
+	grep -h '^flat\|^FLAT' $^
+
+# verify_flat: mode, corner
+define verify_flat
+$(VERIFY)/flat/$(1)_$(2)/summary.txt: $(VERIFY_NETLISTS_cluster) $(VERIFY_SPEF_engine_$(2)) $(VERIFY_SPEF_cluster_$(2)) \
+    $(call stamp,verify/flat_timing.tcl verify/load_levels.tcl $(VERIFY_SDC_$(1)))
+	@mkdir -p $$(@D)
+	$(VERIFY_TIMING_ENV) $(VERIFY_INPUTS_cluster) TOP=dfa_cluster MODE=$(1) CORNER=$(2) REPORT_DIR=$$(@D) \
+	  NETLISTS="$(VERIFY_NETLISTS_cluster)" TOP_SPEF=$(VERIFY_SPEF_cluster_$(2)) \
+	  BLOCK_SPEF=$(VERIFY_SPEF_engine_$(2)) SDC=$(VERIFY_SDC_$(1)) LIBERTY="$$(VERIFY_LIBS_$(2))" \
+	  BUDGETS="$(VERIFY_BUDGETS_$(1))" OUTPUT_BUDGET=$(VERIFY_OUTPUT_BUDGET_$(1)) \
+	  $(VERIFY_PNR_CMD) verify/flat_timing.tcl > $$(@D)/timing.log 2>&1 \
+	  || { sed -n '/^flat/,$$$$p' $$@ 2>/dev/null || tail -20 $$(@D)/timing.log; mv -f $$@ $$(@D)/failed.txt; exit 1; }
+endef
+$(foreach mode,func scan_shift,$(foreach corner,slow fast,$(eval $(call verify_flat,$(mode),$(corner)))))
+
+# CLOCK INSERTION AND SKEW
+# Each level's registers; at the cluster also those on both sides of each engine boundary
+# and on the west and east ports.
+VERIFY_PORT_GROUPS_engine := input {chunk_* rst_n match_ready credit_ready} - \
+  output - {match_valid match_data* credit_valid credit_context*}
+VERIFY_PORT_GROUPS_cluster := west {west_*} {west_credit*} east {east_credit* match_ready} {east_* match_*}
+VERIFY_SDC_engine := sdc/engine_func.sdc
+VERIFY_SDC_cluster := sdc/cluster_func.sdc
+
+verify-clock: $(foreach level,engine cluster,$(foreach corner,slow fast,$(VERIFY)/clock/$(level)_$(corner)/summary.txt))
+	grep -h '^clock\|^CLOCK' $^
+
+# verify_clock: level, corner
+define verify_clock
+$(VERIFY)/clock/$(1)_$(2)/summary.txt: $(VERIFY_NETLISTS_$(1)) $(VERIFY_SPEF_engine_$(2)) $(VERIFY_SPEF_$(1)_$(2)) \
+    $(call stamp,verify/clock_skew.tcl verify/load_levels.tcl $(VERIFY_SDC_$(1)))
+	@mkdir -p $$(@D)
+	$(VERIFY_TIMING_ENV) $(VERIFY_INPUTS_$(1)) TOP=$(VERIFY_TOP_$(1)) CORNER=$(2) REPORT_DIR=$$(@D) \
+	  NETLISTS="$(VERIFY_NETLISTS_$(1))" TOP_SPEF=$(VERIFY_SPEF_$(1)_$(2)) \
+	  BLOCK_SPEF=$(if $(filter cluster,$(1)),$(VERIFY_SPEF_engine_$(2))) SDC=$(VERIFY_SDC_$(1)) \
+	  LIBERTY="$$(VERIFY_LIBS_$(2))" PORT_GROUPS="$(VERIFY_PORT_GROUPS_$(1))" \
+	  $(VERIFY_PNR_CMD) verify/clock_skew.tcl > $$(@D)/clock.log 2>&1 \
+	  || { cat $$@ 2>/dev/null || tail -20 $$(@D)/clock.log; mv -f $$@ $$(@D)/failed.txt; exit 1; }
+endef
+$(foreach level,engine cluster,$(foreach corner,slow fast,$(eval $(call verify_clock,$(level),$(corner)))))
+
+# LATENCIES
+# The testbench's latency run, with a probe bound into it that counts the edges at which
+# each engine's context store and match output register load.
+verify-latency: $(VERIFY)/latency/report.txt
+	cat $<
+
+$(VERIFY)/latency/report.txt: $(call stamp,$(shell cat tb/files.f) tb/files.f verify/latency_probe.sv verify/latency_check.py)
+	@mkdir -p $(@D)
+	$(VERIFY_BENCH_SIM_CMD) -f tb/files.f verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 \
+	  > $(@D)/latency.log 2>&1 || { tail -25 $(@D)/latency.log; exit 1; }
+	python3 verify/latency_check.py $(@D)/latency.log > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# BAD INPUTS
+# Each check once more on an input it must refuse. The target fails if any of them passes.
+VERIFY_BAD := $(VERIFY)/bad
+
+verify-bad: $(VERIFY_NETLIST_engine) $(VERIFY_NETLISTS_cluster) $(VERIFY)/models/cells.v $(VERIFY)/models/kit_cells.v \
+    $(VERIFY)/scan/engine/scan.log $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log \
+    $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_cluster_slow)
+	@mkdir -p $(VERIFY_BAD)
+	@echo "scan: the engine's netlist with one scan input taken from two flops back"
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_scan.v --module dfa_engine \
+	  --scan-skip 100
+	if python3 verify/scan_shift.py --top dfa_engine --netlist $(VERIFY_BAD)/engine_scan.v \
+	  --models $(VERIFY)/models/cells.v --out $(VERIFY_BAD)/scan_trace; then exit 1; fi
+	sed 's#^$(VERIFY_NETLIST_engine)$$#$(VERIFY_BAD)/engine_scan.v#' $(VERIFY)/scan/engine/files.f > $(VERIFY_BAD)/scan.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/scan.f --top scan_shift_tb > $(VERIFY_BAD)/scan.log 2>&1; then \
+	  exit 1; fi
+	grep -m 3 '^SCAN' $(VERIFY_BAD)/scan.log
+	@echo "reset: the flop driving match_valid holds its own value in place of its reset logic"
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_reset.v --module dfa_engine \
+	  --no-reset match_valid
+	sed 's#^$(VERIFY_NETLIST_engine)$$#$(VERIFY_BAD)/engine_reset.v#' $(VERIFY)/reset/engine/files.f > $(VERIFY_BAD)/reset.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/reset.f --top reset_x_tb > $(VERIFY_BAD)/reset.log 2>&1; then \
+	  exit 1; fi
+	grep -m 3 '^RESET' $(VERIFY_BAD)/reset.log
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_cluster) $(VERIFY_BAD)/cluster_reset.v --module dfa_cluster \
+	  --no-reset east_valid
+	sed 's#^$(VERIFY_NETLIST_cluster)$$#$(VERIFY_BAD)/cluster_reset.v#' $(VERIFY)/reset/cluster/files.f \
+	  > $(VERIFY_BAD)/cluster_reset.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/cluster_reset.f --top reset_x_tb > $(VERIFY_BAD)/cluster_reset.log \
+	  2>&1; then exit 1; fi
+	grep -m 3 '^RESET' $(VERIFY_BAD)/cluster_reset.log
+	@echo "flat timing: the functional constraints with 300 ps of setup uncertainty"
+	if $(VERIFY_TIMING_ENV) TOP=dfa_cluster MODE=func CORNER=slow REPORT_DIR=$(VERIFY_BAD)/flat \
+	  NETLISTS="$(VERIFY_NETLISTS_cluster)" TOP_SPEF=$(VERIFY_SPEF_cluster_slow) BLOCK_SPEF=$(VERIFY_SPEF_engine_slow) \
+	  SDC=tests/cases/cluster_func_uncertainty.sdc LIBERTY="$(VERIFY_LIBS_slow)" BUDGETS="$(VERIFY_BUDGETS_func)" \
+	  OUTPUT_BUDGET=$(VERIFY_OUTPUT_BUDGET_func) \
+	  $(VERIFY_PNR_CMD) verify/flat_timing.tcl > $(VERIFY_BAD)/flat.log 2>&1; then exit 1; fi
+	grep -h '^flat\|^FLAT' $(VERIFY_BAD)/flat/summary.txt
+	@echo "clock: the engine with the leaf clock buffer of one port register at 150 ps"
+	if $(VERIFY_TIMING_ENV) TOP=dfa_engine CORNER=slow REPORT_DIR=$(VERIFY_BAD)/clock \
+	  NETLISTS="$(VERIFY_NETLIST_engine)" TOP_SPEF=$(VERIFY_SPEF_engine_slow) BLOCK_SPEF= \
+	  SDC=tests/cases/engine_func_late_leaf.sdc LIBERTY="$(VERIFY_LIBS_slow)" \
+	  PORT_GROUPS="$(VERIFY_PORT_GROUPS_engine)" \
+	  $(VERIFY_PNR_CMD) verify/clock_skew.tcl > $(VERIFY_BAD)/clock.log 2>&1; then exit 1; fi
+	grep -h 'MISS\|^CLOCK' $(VERIFY_BAD)/clock/summary.txt
+	@echo "latency: a run log whose engine 5 wrote its context store at the fifth edge"
+	if python3 verify/latency_check.py tests/cases/latency_late_store.log; then exit 1; fi
+	@echo "every check refused its bad input"
