@@ -357,29 +357,57 @@ Budgets
 Cells
 ~~~~~
 
-The engine is planned at 20,000 cells and the top at 14,000, so the cluster
-places about 174,000 cells and 24 macros. The locked ceilings are twice the
-estimates (40,000 and 28,000). SLVT cells may be at most 28% of the cells of
-each level. The loop estimates above leave over half the period spare, so we
-expect few SLVT cells outside the SRAM read paths. The share is counted from
-the routed netlist.
+The requirements estimate 20,000 cells for an engine and 14,000 for the top,
+about 174,000 placed cells and 24 macros in all. The locked ceilings are
+twice the estimates (40,000 and 28,000). SLVT cells may be at most 28% of the
+cells of each level. The loop leaves over half the period spare, so we expect
+few SLVT cells outside the SRAM read paths. The share is counted from the
+placed netlist.
 
 ``CONTEXTS`` is a constant of ``dfa_pkg`` (the hardened engine takes no
 parameter override) and may be 8 to 12. Below 8 the engine misses one byte
-per cycle. We synthesize the engine at 8 and at 12, interpolate the cell
-count linearly, and set the value from 8 to 12 that comes nearest 20,000
-cells. Each context adds about 355 flops and their enables and read muxes
-(about 700 cells, estimate). If no value comes near, the planned size is
-corrected instead. Contexts beyond eight serve the function. While some
+per cycle. The rule is to take the value from 8 to 12 whose synthesized
+engine comes nearest 20,000 cells, and to correct the planned size if no
+value comes near. Contexts beyond eight serve the function. While some
 contexts make extra passes on long rows or wait for their next chunk, the
-others keep all eight loop slots busy. The run records in runs/ hold the
-synthesized counts and the value chosen.
+others keep all eight loop slots busy.
+
+The first synthesis gave 9,840 engine cells at 8 contexts and 12,346 at 12
+(run record engine synthesis 1), so no value comes near 20,000. We set
+``CONTEXTS`` to 12 and correct the plan:
+
+.. list-table:: Planned and measured size
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Synthesized
+     - Placed and routed
+   * - engine
+     - 20,000 cells
+     - 12,848 cells
+     - 17,710 cells (hold and port buffers, tree, taps)
+   * - top
+     - 14,000 cells
+     - 4,852 cells
+     - 9,912 cells (hold buffers, repeaters, tree, taps)
+   * - cluster
+     - about 174,000 cells
+     - 107,636 cells
+     - 151,592 cells
+
+The routed engine is 85.32 x 154.17 um (aspect 1:1.81) at 54% starting
+utilization, and the cluster die 363.53 x 340.47 um. The top is smaller than
+estimated because every station is a plain register stage, and its cells
+serve only the function.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Budgets are given as the external delay at the port in ``func``. In
-``scan_shift`` every port of both levels has 40% of the 10-ns period.
+``scan_shift`` every port of both levels has 40% of the 10-ns period, except
+the engine's ``match_valid`` and ``credit_valid`` (80%) and ``scan_out``
+(45%), for the reasons below.
 
 .. list-table:: Engine
    :header-rows: 1
@@ -392,11 +420,30 @@ Budgets are given as the external delay at the port in ``func``. In
      - 555 ps
    * - ``match_ready``, ``credit_ready``
      - in
-     - 667 ps
-   * - ``match_valid``, ``match_data``, ``credit_valid``,
-       ``credit_context``, ``scan_out``
+     - 722 ps
+   * - ``match_data``, ``credit_context``
      - out
      - 555 ps
+   * - ``match_valid``, ``credit_valid``
+     - out
+     - 850 ps
+   * - ``scan_out``
+     - out
+     - 700 ps
+
+A station's ready to one engine is decoded from the valids of both engines of
+its column, and a credit collector's likewise, so the top holds a
+combinational path from one engine's valid register to the other engine's
+ready logic. The two budgets on that path must leave the top its share:
+(1111 - 850) + top + (1111 - 722) must stay within 1111 - 35 ps, which leaves
+the top 426 ps, the longest such path that the first flat timing run measured
+(wire and hold buffers included). With the first budgets
+(555 ps on every output and 667 ps on the readies) the top had only 111 ps.
+The engine keeps 226 ps from its valid register to the pin and 389 ps from
+its ready pin to the queue and credit registers.
+
+``scan_out`` runs from each engine's pin to the cluster's west edge, up to
+300 um, ahead of the cluster's own 445-ps output budget.
 
 .. list-table:: Cluster
    :header-rows: 1

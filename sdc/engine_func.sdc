@@ -29,19 +29,24 @@ set_input_delay {*}$outside -max 555 $chunk_inputs
 set_input_delay {*}$outside -min 0 $chunk_inputs
 
 # MATCH INTERFACE
-set_input_delay {*}$outside -max 667 [get_ports match_ready]
+set_input_delay {*}$outside -max 722 [get_ports match_ready]
 set_input_delay {*}$outside -min 0 [get_ports match_ready]
-set_output_delay {*}$outside -max 555 [get_ports {match_valid match_data[*]}]
+# A station's ready to one engine is decoded from the valids of both engines
+# of its column, so valid gets the larger share of the engine-to-engine path.
+set_output_delay {*}$outside -max 850 [get_ports match_valid]
+set_output_delay {*}$outside -max 555 [get_ports {match_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {match_valid match_data[*]}]
 
 # CREDIT INTERFACE
-set_input_delay {*}$outside -max 667 [get_ports credit_ready]
+set_input_delay {*}$outside -max 722 [get_ports credit_ready]
 set_input_delay {*}$outside -min 0 [get_ports credit_ready]
-set_output_delay {*}$outside -max 555 [get_ports {credit_valid credit_context[*]}]
+set_output_delay {*}$outside -max 850 [get_ports credit_valid]
+set_output_delay {*}$outside -max 555 [get_ports {credit_context[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {credit_valid credit_context[*]}]
 
 # SCAN CHAIN
 set_input_delay {*}$outside -max 555 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 555 [get_ports scan_out]
+# The chain leaves the cluster on the west edge, up to 300 um away.
+set_output_delay {*}$outside -max 700 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

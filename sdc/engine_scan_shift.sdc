@@ -24,10 +24,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ALL PORTS
-# Every port gets 40% of the shift period, 4000 ps.
+# Every port gets 40% of the shift period, 4000 ps, but for the valids, whose
+# path through a station comes back to the next engine's ready, and the chain's
+# output, which crosses the cluster to its west edge.
 set shift_inputs [get_ports {chunk_* rst_n match_ready credit_ready scan_in}]
 set_input_delay {*}$outside -max 4000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 set shift_outputs [get_ports {match_valid match_data[*] credit_valid credit_context[*] scan_out}]
-set_output_delay {*}$outside -max 4000 $shift_outputs
+set_output_delay {*}$outside -max 4000 [get_ports {match_data[*] credit_context[*]}]
+set_output_delay {*}$outside -max 8000 [get_ports {match_valid credit_valid}]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 $shift_outputs

@@ -30,7 +30,38 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [[timing.port]]
 name = ["match_ready", "credit_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.667]
+input_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# A station's ready comes from both valids of its column, so the valids leave
+# the larger share of that engine-to-engine path to the top.
+[[timing.port]]
+name = ["match_valid", "credit_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.850]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# The scan chain leaves the cluster on its west edge.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["match_valid", "credit_valid"]
+modes = ["scan_shift"]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["scan_shift"]
+output_pct = [0.0, 45.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
