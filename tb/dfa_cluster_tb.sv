@@ -14,6 +14,12 @@ module dfa_cluster_tb;
   real  period_ns = 1.111;
   real  high_ns;
 
+  // The design's own assertions wait for the first reset, since a random
+  // power-up state means nothing until reset has reached every engine.
+  initial begin
+    $assertoff;
+  end
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -131,6 +137,7 @@ module dfa_cluster_tb;
   int_queue_t log_credit_bytes;
   int_queue_t log_credit_passes;
   int_queue_t log_credit_context;
+  int_queue_t log_credit_pair;
   int_queue_t log_record_edge;
   int_queue_t log_record_engine;
   int_queue_t log_east_edge;
@@ -319,6 +326,7 @@ module dfa_cluster_tb;
       log_credit_bytes.push_back(outstanding_length[p][0]);
       log_credit_passes.push_back(outstanding_passes[p][0]);
       log_credit_context.push_back(context_number);
+      log_credit_pair.push_back(p);
     end
     void'(outstanding_length[p].pop_front());
     void'(outstanding_edge[p].pop_front());
@@ -445,8 +453,10 @@ module dfa_cluster_tb;
       high_edges++;
       low_edges = 0;
     end
-    if (low_edges == RESET_LOW_EDGES)
+    if (low_edges == RESET_LOW_EDGES && !checks_enabled) begin
       checks_enabled = 1'b1;
+      $asserton;
+    end
     if (edge_count > watchdog_edges) begin
       fail("watchdog expired");
       $display("BENCH FAIL");
@@ -884,9 +894,31 @@ module dfa_cluster_tb;
       $display("FIGURE throughput_gbps %.3f", gbps(rate));
       if (span > bytes / ENGINES + 2)
         fail($sformatf("cluster scans %.4f bytes per cycle, below one per engine", rate));
+      check_shares(index, window);
     end
     finish_run();
   endtask
+
+  // Round robin over ready contexts gives every context of every engine the
+  // same number of chunks in a window of whole rounds, give or take one.
+  function automatic void check_shares(input int first, input int count);
+    int chunks[ENGINES * 16];
+    int least;
+    int most;
+    for (int i = first + 1; i <= first + count; i++)
+      chunks[log_credit_pair[i]]++;
+    least = count;
+    most = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int c = 0; c < C; c++) begin
+        least = chunks[e * 16 + c] < least ? chunks[e * 16 + c] : least;
+        most = chunks[e * 16 + c] > most ? chunks[e * 16 + c] : most;
+      end
+    end
+    $display("workload: %0d to %0d chunks per context in the window", least, most);
+    if (most - least > 2)
+      fail($sformatf("contexts do not share the loop evenly: %0d to %0d chunks per context", least, most));
+  endfunction
 
   task automatic test_random();
     for (int e = 0; e < ENGINES; e++) begin
