@@ -157,9 +157,10 @@ $(CLUSTER_DIR)/cluster_routed.png: $(CLUSTER_DIR)/final.odb $(call stamp,flow/cl
 # SUPPLY BUMPS
 # The feed points of the sign-off drop analysis, as a [power] table. The pitch is in um.
 CLUSTER_BUMP_PITCH ?= 40
+CLUSTER_BUMP_PAD ?= 16
 
 $(CLUSTER_DIR)/power_sources.toml: $(CLUSTER_DIR)/final.odb $(call stamp,flow/cluster/bumps.tcl)
-	$(CLUSTER_ENV) BUMP_PITCH=$(CLUSTER_BUMP_PITCH) BUMP_FILE=$@ $(PNR_CMD) flow/cluster/bumps.tcl \
+	$(CLUSTER_ENV) BUMP_PITCH=$(CLUSTER_BUMP_PITCH) BUMP_PAD=$(CLUSTER_BUMP_PAD) BUMP_FILE=$@ $(PNR_CMD) flow/cluster/bumps.tcl \
 	  > $(CLUSTER_DIR)/logs/bumps.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/bumps.log; rm -f $@; exit 1; }
 
 cluster-bumps: $(CLUSTER_DIR)/power_sources.toml

@@ -26,7 +26,12 @@ gds = "build/engine/final.gds"
 lib = { slow = "build/engine/views/dfa_engine_slow.lib", typical = "build/engine/views/dfa_engine_typical.lib", fast = "build/engine/views/dfa_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_engine*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after the floorplan"
+reason = "scan flops are swapped in and chained after the floorplan; each chain's top segment now stands between scan_in[k] and engine k's scan input, which no function reads while scan_en is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["match_data[59]", "match_data[60]", "match_data[61]"]
+reason = "reserved bits 61:59 of the match record, which the interface specifies as 0"

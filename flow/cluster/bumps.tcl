@@ -23,7 +23,10 @@ proc straps {net_name} {
 # BUMP ROWS
 # Each net gets a bump on every one of its straps in rows BUMP_PITCH apart, so that no bump is
 # further than the pitch from its neighbours; the VSS rows sit half a pitch above the VDD rows.
+# A bump's pad (BUMP_PAD wide) lies on its strap over its whole width, so each bump feeds the
+# strap at its centre and 2 um inside either end of the pad.
 set margin [expr {round(2.0 * $dbu)}]
+set reach [expr {round(($::env(BUMP_PAD) / 2.0 - 2.0) * $dbu)}]
 set file [open $::env(BUMP_FILE) w]
 puts $file "\[power\]"
 foreach net {VDD VSS} offset [list [expr {$pitch / 2}] $pitch] {
@@ -31,11 +34,13 @@ foreach net {VDD VSS} offset [list [expr {$pitch / 2}] $pitch] {
     foreach strap [straps $net] {
         lassign $strap x low high
         for {set y [expr {[$die yMin] + $offset}]} {$y <= [$die yMax] - $margin} {incr y $pitch} {
-            if {$y < $low + $margin || $y > $high - $margin} continue
-            lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            foreach along [list [expr {$y - $reach}] $y [expr {$y + $reach}]] {
+                if {$along < $low + $margin || $along > $high - $margin} continue
+                lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] [expr {double($along) / $dbu}]]
+            }
         }
     }
-    puts $file "# $net: [llength $points] bumps"
+    puts $file "# $net: [llength $points] feed points"
     puts $file "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }
 close $file
