@@ -7,7 +7,7 @@
 CHECK_DIR := $(BUILD)/check
 CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: check check-function check-engine check-cluster floorplan-engine floorplan-cluster
+.PHONY: check check-function check-engine check-cluster floorplan-engine floorplan-cluster signoff
 
 check:
 	$(MAKE) check-function
@@ -18,22 +18,40 @@ check-function:
 	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/engine_function
 	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/cluster_function
 
-check-engine: engine-views engine-equivalence floorplan-engine
+check-engine: engine-place engine-equivalence floorplan-engine
 	signoff run signoff/engine.toml --early $(ENGINE_DIR)/9_place.def --out $(CHECK_DIR)/engine_early
 
 check-cluster: cluster-place floorplan-cluster
 	signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/5_place.def --out $(CHECK_DIR)/cluster_early
 
-floorplan-engine: $(ENGINE_DIR)/9_place.odb
+floorplan-engine: $(BUILD)/engine/9_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS)" CHECK_LEVEL=engine \
 	  CHECK_DEF=$(ENGINE_DIR)/9_place.def CHECK_START_DEF=$(ENGINE_DIR)/1_floorplan.def \
 	  $(PNR_CMD) flow/check_floorplan.tcl > $(ENGINE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|CHAIN|Error)' $(ENGINE_DIR)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL|floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log
 
-floorplan-cluster: $(CLUSTER_DIR)/5_place.odb
+floorplan-cluster: $(BUILD)/cluster/5_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS) $(CLUSTER_ENGINE_LEF)" CHECK_LEVEL=cluster \
 	  CHECK_DEF=$(CLUSTER_DIR)/5_place.def CHECK_START_DEF=$(CLUSTER_DIR)/1_floorplan.def \
 	  $(PNR_CMD) flow/check_floorplan.tcl > $(CLUSTER_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|CHAIN|Error)' $(CLUSTER_DIR)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL|floorplan)' $(CLUSTER_DIR)/logs/check_floorplan.log
+
+# SIGN-OFF OF BOTH LEVELS
+# Every level from its sources to GDS, the sign-off command on the engine and then on the
+# cluster, and the project's own checks. The cluster reads the routed engine's views, so it
+# is built in a make call after the engine's.
+signoff:
+	$(MAKE) engine
+	$(MAKE) cluster
+	signoff run signoff/engine.toml --out $(BUILD)/signoff/engine
+	signoff run signoff/cluster.toml --out $(BUILD)/signoff/cluster
+	$(MAKE) verify
+
+# README PICTURE
+# A small picture of the routed cluster, committed with the README.
+doc/images/cluster.png: $(BUILD)/cluster/final.odb $(call stamp,flow/cluster/picture.tcl)
+	@mkdir -p $(@D)
+	$(CLUSTER_ENV) STAGE=final PICTURE=$@ PICTURE_RESOLUTION=0.6 $(VIEW_CMD) flow/cluster/picture.tcl \
+	  > $(CLUSTER_DIR)/logs/picture_readme.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/picture_readme.log; exit 1; }

@@ -13,7 +13,11 @@ foreach layer {M8 M9 V7 V8} {
     lappend hidden -display_option [list Layers/$layer false]
 }
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$out/$::env(STAGE).png"}]
-save_image -resolution 0.25 {*}$hidden $picture
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden $picture
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    exit 0
+}
 
 # SPINE
 foreach region [[ord::get_db_block] getRegions] {
