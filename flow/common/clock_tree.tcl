@@ -59,6 +59,7 @@ proc driver_location {net} {
   return [list $x $y]
 }
 
+set macro_buffers 0
 foreach held $held_pins {
   lassign $held iterm net_name
   set root [$block findNet $net_name]
@@ -78,7 +79,18 @@ foreach held $held_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "CLOCK %s/%s on leaf %s, %.1f um from its driver" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  # A macro's clock pin loads a leaf far more than a register's, so it hangs on the
+  # leaf through a buffer of its own, beside the pin, and the leaf's registers keep
+  # their slew.
+  set name "clock_macro_buffer_[incr macro_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  [$buffer findITerm $clock_macro_buffer_input] connect $best
+  [$buffer findITerm $clock_macro_buffer_output] connect $branch
+  $iterm connect $branch
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "CLOCK %s/%s on leaf %s through %s, %.1f um from the leaf's driver" [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$best getName] $name [expr {double($best_distance) / $dbu}]]
 }

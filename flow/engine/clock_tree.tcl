@@ -7,6 +7,9 @@ file mkdir $reports
 set clock_wire_layer M5
 set clock_held_masters {fakeram_256x128}
 set clock_held_pin clk
+set clock_macro_buffer BUFx4_ASAP7_75t_R
+set clock_macro_buffer_input A
+set clock_macro_buffer_output Y
 set clock_register_regexp {^(SDF|DFF)}
 set clock_buffer_regexp {^(BUF|HB|INV)}
 set clock_inverter_regexp {^INV}
