@@ -1,8 +1,8 @@
 # CHECKS OF EVERY LANDING
-# The function checks of both levels, the engine's flow through placement with its
-# equivalence proof, the early constraint checks of both levels and the floorplan
-# targets. The cluster is placed on the engine's placement views, so run it after
-# them in a second make call (see check).
+# The function checks of both levels with coverage and mutants, the engine's flow
+# through placement with its equivalence proof, the early constraint checks of both
+# levels and the floorplan targets. From a clean checkout the cluster is placed on
+# the engine's stand-in view, since the engine is not routed here.
 
 CHECK_DIR := $(BUILD)/check
 CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -15,8 +15,8 @@ check:
 	$(MAKE) check-cluster
 
 check-function:
-	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/engine_function
-	signoff run signoff/cluster.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/cluster_function
+	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/engine_function
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/cluster_function
 
 check-engine: engine-place engine-equivalence floorplan-engine
 	signoff run signoff/engine.toml --early $(ENGINE_DIR)/9_place.def --out $(CHECK_DIR)/engine_early
