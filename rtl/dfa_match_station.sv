@@ -27,6 +27,7 @@ module dfa_match_station
   localparam int STREAM_BITS  = RECORD_BITS - 3;
   localparam int TURNS        = 2 * COLUMN + 2;
   localparam int POINTER_BITS = $clog2(TURNS);
+  localparam int DISTANCE_BITS = $clog2(TURNS + 1);
   localparam int NORTH_TURN   = COLUMN + 1;
 
   typedef enum logic [1:0] {
@@ -36,11 +37,17 @@ module dfa_match_station
   } source_t;
 
   logic [POINTER_BITS-1:0] pointer;        // turn that starts the next search
-  logic [POINTER_BITS-1:0] granted_turn;
+  logic [DISTANCE_BITS-1:0] south_distance; // turns from the pointer to each source's next turn
+  logic [DISTANCE_BITS-1:0] north_distance;
+  logic [DISTANCE_BITS-1:0] west_distance;
+  logic                    south_blocked;
+  logic                    north_blocked;
+  logic                    west_blocked;
+  logic                    south_granted;
+  logic                    north_granted;
+  logic                    west_granted;
+  logic                    space;
   logic [POINTER_BITS-1:0] following_turn;
-  logic [TURNS-1:0]        turn_valid;
-  logic                    found;
-  source_t                 granted_source;
   logic                    push;
   logic                    pop;
   logic [STREAM_BITS-1:0]  push_data;
@@ -60,50 +67,57 @@ module dfa_match_station
     return SOURCE_WEST;
   endfunction
 
+  // Turns from a start turn to the next turn of a source. A source that has no
+  // turn (the west stream of station 0) gets the whole cycle.
+  function automatic int distance_to(int start, source_t source);
+    for (int offset = 0; offset < TURNS; offset++) begin
+      if (turn_source((start + offset) % TURNS) == source)
+        return offset;
+    end
+    return TURNS;
+  endfunction
+
   // WEIGHTED ROUND ROBIN
   // Turn 0 is the south engine and turn COLUMN+1 the north engine. The west
-  // stream takes the other 2*COLUMN turns, which spreads its records out.
+  // stream takes the other 2*COLUMN turns, which spreads its records out. The
+  // order of the three sources follows from the pointer register alone, so a
+  // source's ready needs only the other sources' valids after it.
   always_comb begin
-    for (int turn = 0; turn < TURNS; turn++) begin
-      case (turn_source(turn))
-        SOURCE_SOUTH: turn_valid[turn] = south_valid;
-        SOURCE_NORTH: turn_valid[turn] = north_valid;
-        default:      turn_valid[turn] = west_valid;
-      endcase
-    end
-  end
-
-  // The search runs backwards from the pointer, so the last hit is the
-  // first valid turn at or after it.
-  always_comb begin
-    found = 1'b0;
-    granted_turn = pointer;
+    south_distance = '0;
+    north_distance = '0;
+    west_distance = '0;
     for (int start = 0; start < TURNS; start++) begin
       if (pointer == POINTER_BITS'(start)) begin
-        for (int offset = TURNS - 1; offset >= 0; offset--) begin
-          if (turn_valid[(start + offset) % TURNS]) begin
-            found = 1'b1;
-            granted_turn = POINTER_BITS'((start + offset) % TURNS);
-          end
-        end
+        south_distance = DISTANCE_BITS'(distance_to(start, SOURCE_SOUTH));
+        north_distance = DISTANCE_BITS'(distance_to(start, SOURCE_NORTH));
+        west_distance = DISTANCE_BITS'(distance_to(start, SOURCE_WEST));
       end
     end
   end
 
+  assign south_blocked = (north_valid && north_distance < south_distance) || (west_valid && west_distance < south_distance);
+  assign north_blocked = (south_valid && south_distance < north_distance) || (west_valid && west_distance < north_distance);
+  assign west_blocked  = (south_valid && south_distance < west_distance) || (north_valid && north_distance < west_distance);
+
+  assign space         = rst_n && !(head_valid && tail_valid);
+  assign south_ready   = space && !south_blocked;
+  assign north_ready   = space && !north_blocked;
+  assign west_ready    = space && !west_blocked;
+  assign south_granted = south_valid && !south_blocked;
+  assign north_granted = north_valid && !north_blocked;
+  assign west_granted  = west_valid && !west_blocked;
+  assign push          = space && (south_granted || north_granted || west_granted);
+
+  // The next search starts at the turn after the one that was served.
   always_comb begin
-    granted_source = SOURCE_WEST;
-    for (int turn = 0; turn < TURNS; turn++) begin
-      if (granted_turn == POINTER_BITS'(turn))
-        granted_source = turn_source(turn);
-    end
+    following_turn = pointer;
+    if (south_granted)
+      following_turn = POINTER_BITS'((int'(pointer) + int'(south_distance) + 1) % TURNS);
+    else if (north_granted)
+      following_turn = POINTER_BITS'((int'(pointer) + int'(north_distance) + 1) % TURNS);
+    else if (west_granted)
+      following_turn = POINTER_BITS'((int'(pointer) + int'(west_distance) + 1) % TURNS);
   end
-
-  assign following_turn = (int'(granted_turn) == TURNS - 1) ? '0 : granted_turn + 1'b1;
-
-  assign push        = rst_n && found && !(head_valid && tail_valid);
-  assign south_ready = push && granted_source == SOURCE_SOUTH;
-  assign north_ready = push && granted_source == SOURCE_NORTH;
-  assign west_ready  = push && granted_source == SOURCE_WEST;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -114,11 +128,12 @@ module dfa_match_station
 
   // RECORD WIDENING
   always_comb begin
-    case (granted_source)
-      SOURCE_SOUTH: push_data = {south_data[REC_KIND_HI:REC_KIND_LO], cluster_id, 3'(COLUMN), south_data[REC_KIND_LO-1:0]};
-      SOURCE_NORTH: push_data = {north_data[REC_KIND_HI:REC_KIND_LO], cluster_id, 3'(COLUMN + COLUMNS), north_data[REC_KIND_LO-1:0]};
-      default:      push_data = west_data;
-    endcase
+    if (south_granted)
+      push_data = {south_data[REC_KIND_HI:REC_KIND_LO], cluster_id, 3'(COLUMN), south_data[REC_KIND_LO-1:0]};
+    else if (north_granted)
+      push_data = {north_data[REC_KIND_HI:REC_KIND_LO], cluster_id, 3'(COLUMN + COLUMNS), north_data[REC_KIND_LO-1:0]};
+    else
+      push_data = west_data;
   end
 
   // TWO-ENTRY FIFO
