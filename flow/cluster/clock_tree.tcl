@@ -9,21 +9,29 @@ set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # ENGINE INSERTION DELAY
-# The engine's slow view gives its clock tree's insertion as the late clock tree path of clk,
-# a table over the pin's slew.
+# The engine's slow view gives the early and late clock tree paths of clk, tables over
+# the pin's slew. The top's registers aim at the middle of the two, so that they stand
+# as near the engine's earliest registers as its latest ones.
 proc engine_insertion {lib_file} {
     set text [read [open $lib_file]]
     if {![regexp {pin\("clk"\)\s*\{(.*?)\n    pin\(} $text -> pin_text]} {
         error "$lib_file: no clk pin"
     }
-    if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $pin_text -> template values]} {
-        error "$lib_file: clk has no late clock tree path"
+    set tables {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+        if {![regexp $pattern $pin_text -> template values]} {
+            error "$lib_file: clk has no $type"
+        }
+        lappend tables [split $values ,]
     }
     set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
     if {![regexp $pattern $text -> index]} {
         error "$lib_file: no index for $template"
     }
-    return [list [split $index ,] [split $values ,]]
+    lassign $tables early late
+    set middle [lmap low $early high $late { expr {($low + $high) / 2.0} }]
+    return [list [split $index ,] $middle]
 }
 
 proc table_value {table slew} {
@@ -38,7 +46,7 @@ proc table_value {table slew} {
 }
 
 set insertion_table [engine_insertion $::env(ENGINE_LIB_SLOW)]
-puts [format "engine insertion %.1f ps at 0 ps slew, %.1f ps at 40 ps" \
+puts [format "engine insertion, middle of the early and late paths, %.1f ps at 0 ps slew, %.1f ps at 40 ps" \
     [table_value $insertion_table 0] [table_value $insertion_table 40]]
 
 # COLUMNS

@@ -79,18 +79,29 @@ foreach held $held_pins {
       set best_distance $distance
     }
   }
-  # A macro's clock pin loads a leaf far more than a register's, so it hangs on the
-  # leaf through a buffer of its own, beside the pin, and the leaf's registers keep
-  # their slew.
+  # A macro's clock pin loads a leaf far more than a register's, so it gets a buffer
+  # of its own, beside the pin, fed from the net that feeds the leaf's driver. The
+  # leaf's registers keep their slew, and the macro is clocked with them.
+  set feed $best
+  foreach leaf_iterm [$best getITerms] {
+    if {![$leaf_iterm isOutputSignal]} continue
+    if {![regexp {^BUF} [[[$leaf_iterm getInst] getMaster] getName]]} continue
+    foreach driver_iterm [[$leaf_iterm getInst] getITerms] {
+      if {[$driver_iterm isInputSignal] && [$driver_iterm getNet] ne "NULL"} {
+        set feed [$driver_iterm getNet]
+      }
+    }
+  }
   set name "clock_macro_buffer_[incr macro_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_macro_buffer] $name]
   set branch [odb::dbNet_create $block "${name}_net"]
   $branch setSigType CLOCK
-  [$buffer findITerm $clock_macro_buffer_input] connect $best
+  [$buffer findITerm $clock_macro_buffer_input] connect $feed
   [$buffer findITerm $clock_macro_buffer_output] connect $branch
   $iterm connect $branch
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "CLOCK %s/%s on leaf %s through %s, %.1f um from the leaf's driver" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$best getName] $name [expr {double($best_distance) / $dbu}]]
+  puts [format "CLOCK %s/%s through %s from %s, the feed of leaf %s, %.1f um from the leaf's driver" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$feed getName] [$best getName] \
+          [expr {double($best_distance) / $dbu}]]
 }
