@@ -48,5 +48,5 @@ set_output_delay {*}$outside -min 0 [get_ports {credit_valid credit_context[*]}]
 set_input_delay {*}$outside -max 555 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 # The chain leaves the cluster on the west edge, up to 300 um away.
-set_output_delay {*}$outside -max 700 [get_ports scan_out]
+set_output_delay {*}$outside -max 780 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

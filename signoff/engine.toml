@@ -47,7 +47,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.780]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

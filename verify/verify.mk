@@ -125,7 +125,7 @@ VERIFY_SDC_scan_shift := sdc/cluster_scan_shift.sdc
 # reach another engine through the top (a station's or collector's ready), so the
 # launch side of such a path takes the valids' budget.
 VERIFY_BUDGETS_func := chunk_* 555 rst_n 555 match_ready 722 credit_ready 722 scan_in 555 \
-  match_valid 850 match_data* 555 credit_valid 850 credit_context* 555 scan_out 700
+  match_valid 850 match_data* 555 credit_valid 850 credit_context* 555 scan_out 780
 VERIFY_OUTPUT_BUDGET_func := 850
 VERIFY_BUDGETS_scan_shift := chunk_* 4000 rst_n 4000 match_ready 4000 credit_ready 4000 scan_in 4000 \
   match_valid 8000 match_data* 4000 credit_valid 8000 credit_context* 4000 scan_out 4500
