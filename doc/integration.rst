@@ -59,7 +59,7 @@ Traffic to other engines may continue meanwhile.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed databases into
+``make handoff`` builds the views below from the routed databases into
 build/handoff/, one folder for each level.
 
 .. list-table::
@@ -69,13 +69,13 @@ build/handoff/, one folder for each level.
      - ``dfa_cluster``
      - ``dfa_engine``
    * - GDS
-     - merged with the engines and the SRAM cells
-     - yes
+     - merged with the engines' GDS
+     - yes; the SRAMs stay black boxes
    * - LEF abstract
      - yes
      - yes
-   * - Liberty, slow and fast corners
-     - yes
+   * - Liberty, slow, typical and fast corners
+     - not built yet
      - yes
    * - Verilog netlist, scan stitched
      - yes
@@ -92,8 +92,7 @@ Port budgets
 
 The cluster's boundary was budgeted for the chip as follows, as external
 delays in ``func``. In ``scan_shift`` every port has 40% of the 10-ns period.
-Every port of the cluster is sampled or driven by a register, with at most
-the lane mux of ``west_credit`` between.
+Every functional port of the cluster is sampled or driven by a register.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +111,7 @@ the lane mux of ``west_credit`` between.
 Physical view
 -------------
 
-The cluster is about 353.5 x 352.3 um. The west and east ports stand at the
+The cluster is 363.53 x 339.39 um. The west and east ports stand at the
 two ends of the central spine on M4 and M6, so a neighbour's ports face them
 directly. ``match_*`` leaves on the east edge. ``clk``, ``rst_n``,
 ``cluster_id`` and the scan ports enter on the west edge within the spine.

@@ -429,21 +429,24 @@ the engine's ``match_valid`` and ``credit_valid`` (80%) and ``scan_out``
      - 850 ps
    * - ``scan_out``
      - out
-     - 700 ps
+     - 780 ps
 
 A station's ready to one engine is decoded from the valids of both engines of
 its column, and a credit collector's likewise, so the top holds a
 combinational path from one engine's valid register to the other engine's
 ready logic. The two budgets on that path must leave the top its share:
 (1111 - 850) + top + (1111 - 722) must stay within 1111 - 35 ps, which leaves
-the top 426 ps, the longest such path that the first flat timing run measured
-(wire and hold buffers included). With the first budgets
-(555 ps on every output and 667 ps on the readies) the top had only 111 ps.
-The engine keeps 226 ps from its valid register to the pin and 389 ps from
-its ready pin to the queue and credit registers.
+the top 426 ps. The engine keeps 226 ps from its valid register to the pin
+and 389 ps from its ready pin to the queue and credit registers. With the
+first budgets (555 ps on every output and 667 ps on the readies) the top had
+only 111 ps. The station decodes each ready from the order of its three
+sources, which follows from its pointer register, so the top's part of the
+path is a few gates and the wires to the column's two engines (at most about
+390 ps in flat timing 2, wire and repair buffers included).
 
 ``scan_out`` runs from each engine's pin to the cluster's west edge, up to
-300 um, ahead of the cluster's own 445-ps output budget.
+300 um, ahead of the cluster's own 445-ps output budget. Flat timing measured
+up to 290 ps of wire and buffers on it, so the engine leaves 780 ps outside.
 
 .. list-table:: Cluster
    :header-rows: 1

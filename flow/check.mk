@@ -55,3 +55,26 @@ doc/images/cluster.png: $(BUILD)/cluster/final.odb $(call stamp,flow/cluster/pic
 	@mkdir -p $(@D)
 	$(CLUSTER_ENV) STAGE=final PICTURE=$@ PICTURE_RESOLUTION=0.6 $(VIEW_CMD) flow/cluster/picture.tcl \
 	  > $(CLUSTER_DIR)/logs/picture_readme.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/picture_readme.log; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics and constraints of each level from its routed
+# database, and the engine's Liberty views, in build/handoff/LEVEL.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/engine $(HANDOFF)/cluster
+	cp $(BUILD)/engine/final.gds $(BUILD)/engine/views/dfa_engine.lef $(BUILD)/engine/views/dfa_engine_*.lib \
+	  sdc/engine_func.sdc sdc/engine_scan_shift.sdc $(HANDOFF)/engine/
+	cp $(BUILD)/cluster/final.gds sdc/cluster_func.sdc sdc/cluster_scan_shift.sdc $(HANDOFF)/cluster/
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" IN_DB=$(BUILD)/engine/final.odb DESIGN=dfa_engine \
+	  OUT_DIR=$(HANDOFF)/engine $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/engine/handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/engine/handoff.log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(BUILD)/engine/views/dfa_engine.lef" \
+	  IN_DB=$(BUILD)/cluster/final.odb DESIGN=dfa_cluster OUT_LEF=$(HANDOFF)/cluster/dfa_cluster.lef \
+	  OUT_DIR=$(HANDOFF)/cluster $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/cluster/handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/cluster/handoff.log; exit 1; }
+	mv $(HANDOFF)/engine/final.gds $(HANDOFF)/engine/dfa_engine.gds
+	mv $(HANDOFF)/cluster/final.gds $(HANDOFF)/cluster/dfa_cluster.gds
+	ls $(HANDOFF)/engine $(HANDOFF)/cluster

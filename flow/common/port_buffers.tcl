@@ -8,11 +8,14 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
   set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[regexp $port_buffer_regexp [$master getName]]} continue
+  if {[llength $loads] != 1 || ![regexp $port_buffer_regexp [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer
+    incr port_buffers
   }
-  insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer
-  incr port_buffers
+
+  # Later repairs may size the buffer but must keep it, or a timing repair can
+  # move the port's loads back onto the port.
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set_dont_touch [get_cells [$buffer getName]]
 }
 puts "PORTS $port_buffers input buffers added"
