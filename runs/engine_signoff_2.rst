@@ -1,5 +1,5 @@
-Engine sign-off 2
-=================
+Engine sign-off 2 and 3
+=======================
 
 The whole sign-off command ran on engine route 2, the engine rebuilt from
 synthesis with the re-derived port budgets, from the bench that holds the
@@ -72,3 +72,32 @@ figures to ``runs/signoff.csv``::
 
 Figures that involve the SRAMs rest on their typical-only view and are
 estimates. ASAP7 has no antenna rules, so ``antenna`` is not applicable.
+
+Sign-off 3
+----------
+
+After engine route 3 (SRAM clocks from above their leaf, ``scan_out`` at
+780 ps, port buffers kept through repair) a first run failed
+``port_buffers`` on ``match_ready`` and the rebuilt engine then passed::
+
+   SIGNOFF PASS engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 3
+   * - Setup and hold slack
+     - +32.0 ps, +6.8 ps
+   * - Clock latency, skew, port skew, slew at the typical corner
+     - 261 ps, 24.5 ps, 5.4 ps, 23.3 ps
+   * - Synthesized and placed cells, cell area
+     - 12,624, 17,666, 3,405 um2
+   * - Die, utilization
+     - 85.32 x 153.63 um, 61.9%
+   * - Power, of it in the SRAMs
+     - 21.1 mW, 18.2 mW
+   * - Static IR drop
+     - 0.38%
+   * - Coverage, mutants
+     - 100% lines and branches; 100% of all and control mutants
