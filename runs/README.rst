@@ -75,3 +75,83 @@ SRAMs rest on their typical-only view and are estimates.
      -
      -
      - 18 engine budget misses
+   * - engine route 2, re-derived budgets (``engine_route_2``)
+     - GDS
+     - +34.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - die 85.32 x 153.63 um
+   * - engine sign-off 2 (``engine_signoff_2``)
+     - sign-off, PASS after a clock slew fix
+     - +37.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 13,108 um2 die
+   * - cluster sign-off 1 (``cluster_signoff_1``)
+     - sign-off, PASS
+     - +58.4
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - die 363.53 x 339.39 um
+   * - flat timing 2 (``flat_timing_2``)
+     - both levels' sign-off netlists
+     - +47.6
+     - 0
+     - -24.6
+     -
+     -
+     - 6 engine budget misses
+   * - engine route 3 (``engine_route_3``)
+     - GDS
+     - +29.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - die 85.32 x 153.63 um
+   * - engine sign-off 3 (``engine_signoff_2``)
+     - sign-off, PASS
+     - +32.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,405 um2 cells, 61.9% utilization
+   * - cluster route 2, new station and tree target (``flat_timing_2``)
+     - GDS
+     - +82.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - die 363.53 x 339.39 um
+   * - flat timing 3 (``flat_timing_2``)
+     - routed databases of both levels
+     - +86.6
+     - 0
+     - +6.8
+     -
+     -
+     - no budget miss
+   * - cluster sign-off 2 (``cluster_signoff_1``)
+     - sign-off, PASS
+     - +87.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - die 363.53 x 339.39 um, 1,236 um2 of top cells
+   * - flat timing 4, on both sign-off runs (``flat_timing_2``)
+     - both levels' sign-off netlists
+     - +88.4
+     - 0
+     - +6.8
+     -
+     -
+     - no budget miss

@@ -1,5 +1,5 @@
-Cluster sign-off 1
-==================
+Cluster sign-off 1 and 2
+========================
 
 The whole sign-off command ran on the cluster routed on the views of engine
 route 2, with the engine's own passing run (engine sign-off 2) under
@@ -77,3 +77,47 @@ listed as open; no better test has been written for them yet.
 The top is timed here by the engine's Liberty views, which leave out the
 paths inside the engines. Flat timing across both levels (``make
 verify-flat``) is the project's own check of that.
+
+Sign-off 2
+----------
+
+After the station's readies were decoded from its source order, the top's
+tree was aimed at the middle of the engine's clock paths (flat timing 2) and
+the engine was rebuilt (engine route 3, engine sign-off 3), the cluster was
+routed again on the new engine's views and the whole command ran again::
+
+   PASS  mutants      2 of 2 items passed, 709 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 1
+     - Sign-off 2
+   * - Setup and hold slack
+     - +58.4 ps, +13.0 ps
+     - +87.1 ps, +9.6 ps
+   * - Top clock latency, skew, port skew, slew
+     - 558 ps, 33.0 ps, 18.5 ps, 25.6 ps
+     - 466 ps, 28.6 ps, 15.5 ps, 30.8 ps
+   * - Top cells, synthesized and placed
+     - 4,870 and 9,995
+     - 4,891 and 8,428
+   * - Power, of it in the engines
+     - 174.9 mW, 170.3 mW
+     - 173.3 mW, 169.0 mW
+   * - Static IR drop from the bumps
+     - 1.39%
+     - 1.38%
+   * - Coverage, mutants (all, control)
+     - 100%; 90%, 100%
+     - 100%; 90%, 100%
+
+The same three mutants survived. Each changes only what the interface
+leaves free or undefined: the order of two engines' credits in one cycle,
+``east_data`` while ``east_valid`` is low, and a table-write data register
+before its write is valid. No test can tell them apart without specifying
+more than the interface does, so they stay listed.

@@ -76,3 +76,17 @@ no ready path comes near its 722 ps, the valids use at most 189 ps of their
 226 ps inside the engine, and ``scan_out`` needs at most 651 ps of its 780 ps
 outside. The final figures are those of ``make verify`` on the sign-off runs'
 netlists and parasitics (see the README).
+
+On the sign-off runs
+--------------------
+
+``make verify`` on the netlists and parasitics of engine sign-off 3 and
+cluster sign-off 2 gave::
+
+   flat func slow: WNS 88.4 ps, TNS 0.0 ps, worst hold 19.5 ps
+   flat func fast: WNS 301.9 ps, TNS 0.0 ps, worst hold 6.8 ps
+   flat scan_shift slow: WNS 5430.9 ps, TNS 0.0 ps, worst hold 19.5 ps
+   flat scan_shift fast: WNS 5658.9 ps, TNS 0.0 ps, worst hold 6.8 ps
+
+with every engine budget met in all eight placements, and the scan shift,
+four-state reset, clock and latency checks passed on the same runs.
