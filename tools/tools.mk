@@ -11,6 +11,14 @@ SYNTH_CMD = gatesyn $(TOOLS_DIR)synth.tcl
 PNR_CMD = PNR_HOOKS=$(TOOLS_DIR)laypnr_hooks.tcl laypnr --no-guess -exit
 PNR_VERSION_CMD = laypnr --version
 
+# EXTRACTION
+# The router's own extraction (LPN) reads the cluster's clock trunk about 6 ps faster
+# than sign-off's (the root and east trunk buffers at 76.2 and 49.1 ps against 82.3 and
+# 54.1 ps), since it is another engine with its own via resistances and coupling. The
+# parasitics that the timing views and the hand-off are written from therefore come from
+# the open timer's extraction, as sign-off's do; its SPEF equals sign-off's line for line.
+EXTRACT_CMD = openroad -exit -no_init
+
 # PICTURES
 # The router draws no pictures, so the open layout viewer renders a DEF.
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
