@@ -163,8 +163,9 @@ $(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine.lef,$(HANDOFF_ENGINE_VIE
 $(foreach mode,func scan_shift,$(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine_$(mode).sdc,sdc/engine_$(mode).sdc)))
 $(foreach mode,func scan_shift,$(eval $(call handoff_copy,$(HANDOFF)/cluster/dfa_cluster_$(mode).sdc,sdc/cluster_$(mode).sdc)))
 
-$(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/engine/dfa_engine.spef &: \
-    $(call stamp,$(BUILD)/engine/final.odb flow/common/handoff.tcl)
+$(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine.spef,$(BUILD)/engine/final.spef))
+
+$(HANDOFF)/engine/dfa_engine.v: $(call stamp,$(BUILD)/engine/final.odb flow/common/handoff.tcl)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/engine
 	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" IN_DB=$(BUILD)/engine/final.odb \
 	  DESIGN=dfa_engine OUT_DIR=$(HANDOFF)/engine $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/logs/engine.log 2>&1 \
@@ -184,13 +185,23 @@ $(HANDOFF)/cluster/dfa_cluster.gds: $(call stamp,$(BUILD)/cluster/final.gds $(BU
 	  -rd block_gds=$(BUILD)/engine/final.gds -rd block=dfa_engine -rd instances=8
 	cp $(BUILD)/cluster/final.gds $@
 
-$(HANDOFF)/cluster/dfa_cluster.lef $(HANDOFF)/cluster/dfa_cluster.v $(HANDOFF)/cluster/dfa_cluster.spef &: \
+$(HANDOFF)/cluster/dfa_cluster.lef $(HANDOFF)/cluster/dfa_cluster.v &: \
     $(call stamp,$(BUILD)/cluster/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef flow/common/handoff.tcl)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/cluster
 	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
 	  IN_DB=$(BUILD)/cluster/final.odb DESIGN=dfa_cluster OUT_LEF=$(HANDOFF)/cluster/dfa_cluster.lef \
 	  OUT_DIR=$(HANDOFF)/cluster $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/logs/cluster.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/cluster.log; exit 1; }
+
+# The parasitics as sign-off extracts them, with the kit's rules and via resistances.
+$(HANDOFF)/cluster/dfa_cluster.spef: $(call stamp,$(BUILD)/cluster/final.def $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
+    flow/common/extract.tcl)
+	@mkdir -p $(HANDOFF)/logs $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
+	  IN_DEF=$(BUILD)/cluster/final.def OUT_SPEF=$@.tmp \
+	  $(EXTRACT_CMD) flow/common/extract.tcl > $(HANDOFF)/logs/cluster_extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/cluster_extract.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # Cluster timing views, one corner a session, from the functional constraints without the
 # driving cells, with the engines' views of the same corner and the hand-off parasitics. The
@@ -201,21 +212,57 @@ HANDOFF_KIT_slow := SS
 HANDOFF_KIT_typical := TT
 HANDOFF_KIT_fast := FF
 HANDOFF_CLUSTER_SDC := $(HANDOFF)/scratch/cluster_views.sdc
+HANDOFF_PORTS := $(HANDOFF)/scratch/ports
 
 $(HANDOFF_CLUSTER_SDC): $(call stamp,sdc/cluster_func.sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' sdc/cluster_func.sdc > $@
 
-$(HANDOFF)/cluster/dfa_cluster_%.lib: $(HANDOFF)/cluster/dfa_cluster.spef $(HANDOFF_CLUSTER_SDC) \
+$(HANDOFF)/scratch/raw/dfa_cluster_%.lib: $(HANDOFF)/cluster/dfa_cluster.spef $(HANDOFF_CLUSTER_SDC) \
     $(call stamp,$(BUILD)/cluster/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine_%.lib flow/cluster/views.tcl \
-    flow/cluster/setup.tcl flow/common/check_liberty.py)
-	@mkdir -p $(HANDOFF)/logs
+    flow/cluster/setup.tcl)
+	@mkdir -p $(HANDOFF)/logs $(@D)
 	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CLUSTER_OUT=$(BUILD)/cluster \
 	  CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(subst _SS_,_$(HANDOFF_KIT_$*)_,$(call kit_libs,RVT LVT))" \
 	  ENGINE_LEF=$(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef ENGINE_LIB=$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$*.lib \
 	  CLUSTER_SDC=$(HANDOFF_CLUSTER_SDC) IN_DB=$(BUILD)/cluster/final.odb VIEW_SPEF=$< VIEW_CORNER=$* VIEW_LIB=$@.tmp \
 	  $(PNR_CMD) flow/cluster/views.tcl > $(HANDOFF)/logs/cluster_views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/cluster_views_$*.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# VIEW GUARD
+# Each port's slack through the cluster's view is measured against flat timing, both
+# levels' hand-off netlists and parasitics in one session, in the port environment of the
+# functional constraints. The port's tables move by any optimism and the guard, and the
+# moved view must then be pessimistic at every port.
+HANDOFF_VIEW_GUARD_PS := 0.5
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/scratch/raw/dfa_cluster_$(corner).lib)
+
+$(HANDOFF_PORTS)/chip.v: $(call stamp,$(BUILD)/cluster/synth/netlist.v verify/view_wrapper.py)
+	@mkdir -p $(@D)
+	python3 verify/view_wrapper.py --netlist $(BUILD)/cluster/synth/netlist.v --top dfa_cluster --out $@
+
+# cluster_ports: session, corner, Liberty of the view or empty, output
+cluster_ports = THREADS=$(HANDOFF_THREADS) LEVEL=cluster SESSION=$(1) CORNER=$(2) OUT=$(4) \
+  $(if $(3),NETLISTS=$(HANDOFF_PORTS)/chip.v TOP=dfa_cluster_chip TOP_SPEF= BLOCK_SPEF= \
+  LIBERTY="$(VERIFY_LIBS_$(2)) $(3)",NETLISTS="$(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/cluster/dfa_cluster.v" \
+  TOP=dfa_cluster TOP_SPEF=$(HANDOFF)/cluster/dfa_cluster.spef BLOCK_SPEF=$(HANDOFF)/engine/dfa_engine.spef \
+  LIBERTY="$(VERIFY_LIBS_$(2))") \
+  $(VERIFY_PNR_CMD) verify/view_ports.tcl > $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }; \
+  echo "port slack: $(1) session, $(2) corner, $(4)"
+
+$(HANDOFF)/cluster/dfa_cluster_%.lib: $(HANDOFF)/scratch/raw/dfa_cluster_%.lib $(HANDOFF_PORTS)/chip.v \
+    $(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/engine/dfa_engine.spef $(HANDOFF)/cluster/dfa_cluster.v \
+    $(HANDOFF)/cluster/dfa_cluster.spef \
+    $(call stamp,verify/view_ports.tcl verify/view_compare.py flow/common/view_guard.py flow/common/check_liberty.py)
+	@$(call cluster_ports,level,$*,,$(HANDOFF_PORTS)/level_$*.tsv)
+	@$(call cluster_ports,view,$*,$<,$(HANDOFF_PORTS)/raw_$*.tsv)
+	python3 flow/common/view_guard.py --lib $< --view-ports $(HANDOFF_PORTS)/raw_$*.tsv \
+	  --level-ports $(HANDOFF_PORTS)/level_$*.tsv --guard $(HANDOFF_VIEW_GUARD_PS) \
+	  --early-derate 0.95 --late-derate 1.05 --out $@.tmp
+	@$(call cluster_ports,view,$*,$@.tmp,$(HANDOFF_PORTS)/view_$*.tsv)
+	python3 verify/view_compare.py --view $(HANDOFF_PORTS)/view_$*.tsv --level $(HANDOFF_PORTS)/level_$*.tsv \
+	  --label "dfa_cluster_$*" --out $(HANDOFF_PORTS)/check_$*.txt | tail -1
 	python3 flow/common/check_liberty.py $@.tmp --timed 'west_*' 'east_*' 'match_*' 'rst_n' 'cluster_id*' 'scan_*' \
 	  --untimed 'match_data[59]' 'match_data[60]' 'match_data[61]' scan_en
 	mv $@.tmp $@

@@ -84,6 +84,15 @@ $(eval $(call engine_stage,13_detail_route,$(ENGINE_DIR)/12_global_route.odb $(S
 $(eval $(call engine_stage,final,$(ENGINE_DIR)/13_detail_route.odb $(SRAM_FAST_LIB),fill,\
   flow/common/fill.tcl flow/common/check_supplies.tcl,$(ENGINE_CORNERS)))
 
+# PARASITICS
+# The views read the wires as sign-off extracts them, with the kit's rules and via
+# resistances (tools/README.rst says which tool runs this step).
+$(ENGINE_DIR)/final.spef: $(call stamp,$(ENGINE_DIR)/final.def flow/common/extract.tcl)
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" IN_DEF=$(ENGINE_DIR)/final.def OUT_SPEF=$@.tmp \
+	  $(EXTRACT_CMD) flow/common/extract.tcl > $(ENGINE_DIR)/logs/extract.log 2>&1 \
+	  || { tail -20 $(ENGINE_DIR)/logs/extract.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # VIEWS
 # Each timing view is written in a session of its own corner, from a copy of the
 # constraints without the driving cells.
@@ -95,12 +104,46 @@ ENGINE_VIEW_LIBS_slow = $(SLOW_LIBS)
 ENGINE_VIEW_LIBS_typical = $(TYPICAL_LIBS)
 ENGINE_VIEW_LIBS_fast = $(FAST_LIBS)
 
-$(ENGINE_VIEWS)/dfa_engine_%.lib $(ENGINE_VIEWS)/dfa_engine_%.clock: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/views.sdc \
-    $(SRAM_FAST_LIB) $(call stamp,flow/engine/views.tcl)
+$(ENGINE_VIEWS)/raw/dfa_engine_%.lib $(ENGINE_VIEWS)/dfa_engine_%.clock: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.spef \
+    $(ENGINE_DIR)/views.sdc $(SRAM_FAST_LIB) $(call stamp,flow/engine/views.tcl)
+	@mkdir -p $(ENGINE_VIEWS)/raw
 	$(ENGINE_ENV) LIBERTY="$(ENGINE_VIEW_LIBS_$*)" SDC=$(ENGINE_DIR)/views.sdc IN_DB=$< VIEW_CORNER=$* \
-	  VIEW_LIB=$(ENGINE_VIEWS)/dfa_engine_$*.lib VIEW_CLOCK=$(ENGINE_VIEWS)/dfa_engine_$*.clock \
+	  VIEW_SPEF=$(ENGINE_DIR)/final.spef VIEW_LIB=$(ENGINE_VIEWS)/raw/dfa_engine_$*.lib \
+	  VIEW_CLOCK=$(ENGINE_VIEWS)/dfa_engine_$*.clock \
 	  $(PNR_CMD) flow/engine/views.tcl > $(ENGINE_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -20 $(ENGINE_DIR)/logs/views_$*.log; rm -f $(ENGINE_VIEWS)/dfa_engine_$*.lib; exit 1; }
+	  || { tail -20 $(ENGINE_DIR)/logs/views_$*.log; rm -f $(ENGINE_VIEWS)/raw/dfa_engine_$*.lib; exit 1; }
+
+# VIEW GUARD
+# Each port's slack through the written view is measured against the engine's own timing,
+# in the port environment of its constraints, and the port's tables move by any optimism
+# and the guard. The moved view must then be pessimistic at every port.
+ENGINE_VIEW_GUARD_PS := 0.5
+.SECONDARY: $(foreach corner,slow typical fast,$(ENGINE_VIEWS)/raw/dfa_engine_$(corner).lib)
+ENGINE_PORTS := $(ENGINE_VIEWS)/ports
+
+$(ENGINE_PORTS)/chip.v: $(call stamp,$(ENGINE_SYNTH_DIR)/netlist.v verify/view_wrapper.py)
+	@mkdir -p $(@D)
+	python3 verify/view_wrapper.py --netlist $(ENGINE_SYNTH_DIR)/netlist.v --top dfa_engine --out $@
+
+# engine_ports: session, corner, Liberty of the view or empty, output
+engine_ports = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" LEVEL=engine SESSION=$(1) \
+  CORNER=$(2) TOP_SPEF=$(if $(3),,$(ENGINE_DIR)/final.spef) BLOCK_SPEF= OUT=$(4) \
+  $(if $(3),NETLISTS=$(ENGINE_PORTS)/chip.v TOP=dfa_engine_chip LIBERTY="$(ENGINE_VIEW_LIBS_$(2)) $(3)",\
+  LEVEL_DB=$(ENGINE_DIR)/final.odb LIBERTY="$(ENGINE_VIEW_LIBS_$(2))") \
+  $(VERIFY_PNR_CMD) verify/view_ports.tcl > $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }; \
+  echo "port slack: $(1) session, $(2) corner, $(4)"
+
+$(ENGINE_VIEWS)/dfa_engine_%.lib: $(ENGINE_VIEWS)/raw/dfa_engine_%.lib $(ENGINE_PORTS)/chip.v $(ENGINE_DIR)/final.spef \
+    $(call stamp,verify/view_ports.tcl verify/view_compare.py flow/common/view_guard.py)
+	@$(call engine_ports,level,$*,,$(ENGINE_PORTS)/level_$*.tsv)
+	@$(call engine_ports,view,$*,$<,$(ENGINE_PORTS)/raw_$*.tsv)
+	python3 flow/common/view_guard.py --lib $< --view-ports $(ENGINE_PORTS)/raw_$*.tsv \
+	  --level-ports $(ENGINE_PORTS)/level_$*.tsv --guard $(ENGINE_VIEW_GUARD_PS) \
+	  --early-derate 0.95 --late-derate 1.05 --out $@.tmp
+	@$(call engine_ports,view,$*,$@.tmp,$(ENGINE_PORTS)/view_$*.tsv)
+	python3 verify/view_compare.py --view $(ENGINE_PORTS)/view_$*.tsv --level $(ENGINE_PORTS)/level_$*.tsv \
+	  --label "dfa_engine_$*" --out $(ENGINE_PORTS)/check_$*.txt | tail -1
+	mv $@.tmp $@
 
 $(ENGINE_VIEWS)/dfa_engine.lef: $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/views.sdc $(call stamp,flow/engine/views.tcl)
 	$(ENGINE_ENV) SDC=$(ENGINE_DIR)/views.sdc IN_DB=$< VIEW_LEF=$@ \

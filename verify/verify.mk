@@ -18,17 +18,19 @@ VERIFY_DB_cluster := $(firstword $(wildcard $(BUILD)/cluster/final.odb $(BUILD)/
 VERIFY_LEFS_engine = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 VERIFY_LEFS_cluster = $(VERIFY_LEFS_engine) $(CLUSTER_ENGINE_LEF)
 
-# A sign-off run counts once it has written the netlist and both corners' parasitics.
+# A sign-off run counts once it has written the netlist and every corner's parasitics.
 define verify_level
 ifeq ($(words $(wildcard $(addprefix $(VERIFY_SIGNOFF)/$(1)/,layout/final.v parasitics/SS.spef \
-    parasitics/FF.spef))),3)
+    parasitics/TT.spef parasitics/FF.spef))),4)
 VERIFY_NETLIST_$(1) := $(VERIFY_SIGNOFF)/$(1)/layout/final.v
 VERIFY_SPEF_$(1)_slow := $(VERIFY_SIGNOFF)/$(1)/parasitics/SS.spef
+VERIFY_SPEF_$(1)_typical := $(VERIFY_SIGNOFF)/$(1)/parasitics/TT.spef
 VERIFY_SPEF_$(1)_fast := $(VERIFY_SIGNOFF)/$(1)/parasitics/FF.spef
 VERIFY_SOURCE_$(1) := $(1) from the sign-off run in $(VERIFY_SIGNOFF)/$(1)
 else
 VERIFY_NETLIST_$(1) := $(VERIFY)/views/$(1)/final.v
 VERIFY_SPEF_$(1)_slow := $(VERIFY)/views/$(1)/parasitics.spef
+VERIFY_SPEF_$(1)_typical := $(VERIFY)/views/$(1)/parasitics.spef
 VERIFY_SPEF_$(1)_fast := $(VERIFY)/views/$(1)/parasitics.spef
 VERIFY_SOURCE_$(1) := $(1) from $(VERIFY_DB_$(1))
 
@@ -114,8 +116,9 @@ $(foreach level,engine cluster,$(eval $(call verify_reset,$(level))))
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one session, the engines' by instance path,
-# for each mode at the slow and the fast corner, one corner a session.
+# for each mode at every corner, one corner a session.
 VERIFY_LIBS_slow = $(call kit_libs,RVT LVT SLVT) $(KIT_LIB)/fakeram_256x128.lib
+VERIFY_LIBS_typical = $(subst _SS_,_TT_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
 VERIFY_LIBS_fast = $(subst _SS_,_FF_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
 
 VERIFY_SDC_func := sdc/cluster_func.sdc
@@ -135,7 +138,7 @@ VERIFY_TIMING_ENV = VERIFY_DIR=verify THREADS=$(VERIFY_THREADS)
 VERIFY_INPUTS_engine = INPUTS="$(VERIFY_SOURCE_engine)"
 VERIFY_INPUTS_cluster = INPUTS="$(VERIFY_SOURCE_engine); $(VERIFY_SOURCE_cluster)"
 
-verify-flat: $(foreach mode,func scan_shift,$(foreach corner,slow fast,$(VERIFY)/flat/$(mode)_$(corner)/summary.txt))
+verify-flat: $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(VERIFY)/flat/$(mode)_$(corner)/summary.txt))
 	grep -h '^flat\|^FLAT' $^
 
 # verify_flat: mode, corner
@@ -150,7 +153,7 @@ $(VERIFY)/flat/$(1)_$(2)/summary.txt: $(VERIFY_NETLISTS_cluster) $(VERIFY_SPEF_e
 	  $(VERIFY_PNR_CMD) verify/flat_timing.tcl > $$(@D)/timing.log 2>&1 \
 	  || { sed -n '/^flat/,$$$$p' $$@ 2>/dev/null || tail -20 $$(@D)/timing.log; mv -f $$@ $$(@D)/failed.txt; exit 1; }
 endef
-$(foreach mode,func scan_shift,$(foreach corner,slow fast,$(eval $(call verify_flat,$(mode),$(corner)))))
+$(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(eval $(call verify_flat,$(mode),$(corner)))))
 
 # CLOCK INSERTION AND SKEW
 # Each level's registers; at the cluster also those on both sides of each engine boundary

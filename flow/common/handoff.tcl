@@ -31,10 +31,3 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
 }
 puts "netlist leaves out [join $physical {, }]"
 write_verilog -remove_cells $physical $out/$design.v
-
-# PARASITICS
-# The kit has one set of extraction rules, which serves every corner. The vias take
-# their resistance from the platform's settings.
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef

@@ -10,10 +10,12 @@ if {[info exists ::env(VIEW_LEF)]} {
 
 # TIMING VIEW
 # One corner is loaded in this session, and the constraints leave out the input
-# driving cells, which the top supplies.
+# driving cells, which the top supplies. The wires are those of sign-off's extraction.
+# The writer derates the setup and hold arcs and leaves the delays nominal, for the
+# chip's own derate.
 if {[info exists ::env(VIEW_LIB)]} {
   set ::clock_tree_built 1
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_spef $::env(VIEW_SPEF)
   read_sdc $::env(SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
