@@ -19,6 +19,12 @@ PNR_VERSION_CMD = laypnr --version
 # the open timer's extraction, as sign-off's do; its SPEF equals sign-off's line for line.
 EXTRACT_CMD = openroad -exit -no_init
 
+# HAND-OFF CONSTRAINTS
+# The router's own mean-arrival procedures picked other reference registers than sign-off's
+# on the same netlist, parasitics and libraries, so the hand-off SDCs are resolved and
+# checked in the open timer, which sign-off's timing sessions run.
+HANDOFF_STA_CMD = openroad -no_splash -no_init -exit
+
 # PICTURES
 # The router draws no pictures, so the open layout viewer renders a DEF.
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
