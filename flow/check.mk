@@ -127,8 +127,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_ENGINE_VIEWS := $(BUILD)/engine/views
-handoff_views = $(addprefix $(HANDOFF)/$(1)/dfa_$(1),.gds .lef .v .spef _func.sdc _scan_shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+handoff_views = $(addprefix $(HANDOFF)/$(1)/dfa_$(1),.gds .lef .v .spef \
+  $(foreach corner,$(HANDOFF_CORNERS),_func_$(corner).sdc _scan_shift_$(corner).sdc _$(corner).lib))
 
 HANDOFF_INPUTS := $(BUILD)/engine/final.odb $(BUILD)/engine/final.gds $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$(corner).lib) \
@@ -142,6 +142,7 @@ endif
 
 .PHONY: handoff
 handoff: $(call handoff_views,engine) $(call handoff_views,cluster)
+	$(MAKE) handoff-sdc-check
 	cd $(HANDOFF) && sha1sum $(patsubst $(HANDOFF)/%,%,$^) > SHA1SUMS
 	ls -l $^
 
@@ -160,8 +161,6 @@ endef
 # The abstract and timing views are those that the cluster was built on.
 $(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine.gds,$(BUILD)/engine/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine.lef,$(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef))
-$(foreach mode,func scan_shift,$(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine_$(mode).sdc,sdc/engine_$(mode).sdc)))
-$(foreach mode,func scan_shift,$(eval $(call handoff_copy,$(HANDOFF)/cluster/dfa_cluster_$(mode).sdc,sdc/cluster_$(mode).sdc)))
 
 $(eval $(call handoff_copy,$(HANDOFF)/engine/dfa_engine.spef,$(BUILD)/engine/final.spef))
 
