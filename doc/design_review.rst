@@ -149,9 +149,13 @@ or the RTL.
        checks at the west port, ``match_ready`` and ``east_credit`` read up
        to 20.1 ps better than flat timing (``west_tag[46]``).
      - medium
-     - The integration notes ask for 25 ps of margin on hold at the inputs
-       and on setup after the outputs, or for flat timing.
-     - runs record Hand-off views
+     - Release 1.1: the views are written from sign-off's own extraction,
+       since the router's read the clock trunk 6 ps fast, and each port's
+       tables are moved by any optimism against the level's own timing and a
+       0.5 ps guard. Every port of every view is now 0.5 to 6.1 ps
+       pessimistic at all three corners, and the margin request is gone.
+     - runs records Hand-off views and Timing views without optimism; the
+       view check in the engine's flow and in ``make handoff``
    * - DR11
      - Three mutants of the cluster survived because the specification left
        their behaviour free: the turn bit of column 3's credit collector,
@@ -165,4 +169,13 @@ or the RTL.
        specification requires, and stays listed.
      - ``+test=credit_order``, the pass-through check in every run, the
        mutant check of cluster sign-off
-
+   * - DR12
+     - Every hand-off SDC sourced the sign-off command's Tcl by an absolute
+       path of this machine to find the budgets' reference register, so a
+       chip's timer could not read it, and the register differs by corner.
+     - medium
+     - Release 1.1 writes one SDC for each mode and corner with the register
+       that sign-off picks written out, the clock propagated and the design
+       rules that the level was repaired to.
+     - ``make handoff-sdc-check`` (12 rows equal to sign-off),
+       ``make handoff-sdc-bad``, runs record Hand-off constraints

@@ -322,22 +322,22 @@ that every timing view times its ports, and stops if an input is missing.
      -
    * - SPEF
      - ``dfa_engine.spef``, ``dfa_cluster.spef``
-     - flow/common/handoff.tcl, extraction of the routed database
+     - flow/common/extract.tcl, the open timer's extraction of the routed
+       DEF with the kit's rules and via resistances, equal to sign-off's
      - every corner (the kit has one set of rules)
    * - SDC
-     - ``dfa_LEVEL_func.sdc``, ``dfa_LEVEL_scan_shift.sdc``
-     - copies of sdc/
-     -
+     - ``dfa_LEVEL_MODE_CORNER.sdc``
+     - flow/common/handoff_sdc.tcl, from sdc/ and the routed level, checked
+       by ``make handoff-sdc-check``
+     - one file for each mode and corner
    * - Liberty
      - ``dfa_LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - flow/engine/views.tcl, flow/cluster/views.tcl, both checked by
+     - flow/engine/views.tcl, flow/cluster/views.tcl, each moved by
+       flow/common/view_guard.py and checked by verify/view_compare.py and
        flow/common/check_liberty.py
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 
-The SRAMs have no layout and stay black boxes in both GDS files. The
-constraints source the sign-off command's SDC procedures
-(``at_mean_arrival``) for their port budgets, so they are read where that
-command is installed.
+The SRAMs have no layout and stay black boxes in both GDS files.
 
 Using the views
 ~~~~~~~~~~~~~~~
@@ -350,12 +350,38 @@ Using the views
   view is written from the routed cluster with the engines' views of the same
   corner, the hand-off parasitics and the ``func`` constraints without
   driving cells, so it models the functional mode only. Its clock tree paths
-  give the insertion. Its delays are nominal, and the chip applies its own 5%
-  derate to them as to any cell.
-- With that derate the views' outputs come up to 15.1 ps earlier than in flat
-  timing and their input holds are up to 20.1 ps optimistic, while their input
-  setups are safe (run record Hand-off views). Keep 25 ps of margin on hold at
-  the cluster's inputs and on setup after its outputs, or time the chip flat.
+  give the insertion.
+- The views carry the levels' own 5% derates in their setup and hold arcs,
+  and nominal delays in their clock-to-output and clock tree arcs. The chip
+  derates the views' delay arcs again with its own cell derate (early 0.95,
+  late 1.05, ``set_timing_derate -cell_delay``) as it derates any cell, and
+  applies no check derate (``-cell_check``) to them. The cluster's own timing
+  reads the engines' views in exactly this way, so no derate is counted twice
+  or left out.
+- Read so, no arc of any view is optimistic against the level's own timing
+  at any corner: the engine's views against the engine's sign-off timing and
+  the cluster's against flat timing of both levels. Each port was measured at
+  the specification's driver (``BUFx4_ASAP7_75t_R``) and loads (5 fF, 10 fF
+  on the match port), and its tables were moved by any optimism found and a
+  0.5 ps guard. The pessimism that remains is 0.5 to 2.4 ps at the engine and
+  0.5 to 6.1 ps at the cluster (run record Timing views without optimism). No
+  further margin is needed. Other drivers and loads were not measured.
+- Time each level, mode and corner with its own SDC,
+  ``dfa_LEVEL_MODE_CORNER.sdc``. Each is the sign-off SDC with the port
+  budgets' reference register written out: the register whose clock arrival
+  lies nearest the mean of the level's registers at that corner, which is why
+  the file differs by corner. It propagates the clock, names no file outside
+  the hand-off, and ends with the Liberty limits that the level was repaired
+  to (320 ps transition on every net, each output port's driver capacitance,
+  no fanout limit). Read with the hand-off netlist and SPEF, the kit's
+  libraries and, at the cluster, the engines' views, every file gives the
+  same worst setup and hold slack as the sign-off SDC to 0.001 ps (run record
+  Hand-off constraints).
+- In scan shift the kit's clock gate, whose first falling arc from ``CLK``
+  carries the condition ``(ENA) + (!ENA * SE)``, passes no rising edge in
+  OpenSTA with ``scan_en`` high, so the gated registers lose their clock.
+  Time ``scan_shift`` with a copy of the kit's SEQ libraries without that one
+  condition, as ``make handoff-sdc-check`` does.
 - Flat timing reads ``dfa_cluster.v`` with ``dfa_engine.v``, then
   ``dfa_cluster.spef`` and ``dfa_engine.spef`` once for each ``u_engine``
   instance by its path, as the project's flat timing check does.

@@ -195,3 +195,20 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - equal to engine sign-off 4 and cluster sign-off 3
+   * - timing views from sign-off's parasitics, guarded port by port; cluster
+       built again on them (``timing_views_1``)
+     - views; cluster sign-off timing group
+     - +87.9 (cluster)
+     - 0
+     - +15.5 (cluster)
+     -
+     -
+     - views 0.5 to 6.1 ps pessimistic at every port and corner
+   * - hand-off SDCs with the reference register written out (``handoff_sdc_1``)
+     - hand-off
+     - equal to sign-off
+     - 0
+     - equal to sign-off
+     -
+     -
+     - 12 rows within 0.000 ps
