@@ -88,6 +88,8 @@ floorplan-bad: $(BUILD)/engine/9_place.def $(BUILD)/engine/1_floorplan.def $(BUI
 	$(call floorplan_bad,cluster,cluster_routing_signal,routing_layers,placed)
 	$(call floorplan_bad,engine,engine_macro_overlap,keepouts,placed)
 	$(call floorplan_bad,cluster,cluster_column_overlap,channels,placed)
+	$(call floorplan_bad,cluster,cluster_pin_pair,pin_pairs,placed)
+	$(call floorplan_bad,cluster,cluster_station_moved,stations,placed)
 
 # SIGN-OFF OF BOTH LEVELS
 # Every level from its sources to GDS, the sign-off command on the engine and then on the
@@ -208,7 +210,7 @@ $(HANDOFF_CLUSTER_SDC): $(call stamp,sdc/cluster_func.sdc)
 
 $(HANDOFF)/cluster/dfa_cluster_%.lib: $(HANDOFF)/cluster/dfa_cluster.spef $(HANDOFF_CLUSTER_SDC) \
     $(call stamp,$(BUILD)/cluster/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine_%.lib flow/cluster/views.tcl \
-    flow/cluster/setup.tcl flow/common/check_liberty.py)
+    flow/cluster/setup.tcl flow/cluster/stations.tcl flow/common/check_liberty.py)
 	@mkdir -p $(HANDOFF)/logs
 	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CLUSTER_OUT=$(BUILD)/cluster \
 	  CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(subst _SS_,_$(HANDOFF_KIT_$*)_,$(call kit_libs,RVT LVT))" \

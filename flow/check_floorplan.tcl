@@ -123,6 +123,39 @@ foreach bterm [$block getBTerms] {
 }
 target pin_sides [expr {![llength $wrong_pins]}] "[llength $wrong_pins] misplaced [lrange $wrong_pins 0 5]"
 
+# PIN PAIRS
+# Every east_* pin of the cluster lies at exactly the height, on the layer and in the size of
+# its west_* partner, so that neighbouring clusters join with straight wires.
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [$box yMin] [$box yMax] [$box getDX] [[$box getTechLayer] getName]]
+    }
+  }
+  return none
+}
+if {$level eq "cluster"} {
+  set pairs 0
+  set unlike {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match east_* $name]} continue
+    set partner [$block findBTerm [regsub {^east_} $name west_]]
+    if {$partner eq "NULL"} {
+      lappend unlike "$name:unpaired"
+      continue
+    }
+    incr pairs
+    set east [pin_box $bterm]
+    set west [pin_box $partner]
+    if {$east eq "none" || $east ne $west} {
+      lappend unlike "$name:[join $east /]:[join $west /]"
+    }
+  }
+  target pin_pairs [expr {$pairs > 0 && ![llength $unlike]}] \
+    "$pairs east pins, [llength $unlike] unlike their west partner (y, y, width, layer) [lrange $unlike 0 3]"
+}
+
 # ROUTING LAYERS
 # No signal wire above the level's top layer, and above it only supply straps.
 set top_signal [expr {$level eq "engine" ? "M6" : "M7"}]
@@ -290,6 +323,36 @@ if {$level eq "engine"} {
   }
   target channels [expr {[llength $boxes] == 4 && ![llength $bad]}] \
     "[llength $boxes] columns, channels [join [lmap gap $gaps {format %.2f $gap}] { }] um (each 0 to 12)"
+
+  # Every register of a station stands within 2 um of the x span that its fence takes.
+  source [file join [file dirname [info script]] cluster stations.tcl]
+  set tolerance [expr {round(2.0 * $dbu)}]
+  set registers 0
+  set stray {}
+  foreach fence [station_fence_boxes $block] {
+    lassign $fence name patterns fence_boxes
+    lassign [lindex $fence_boxes 0] x0 - x1
+    set centres {}
+    foreach inst [station_members $block $patterns] {
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend centres $x
+      if {$x < $x0 - $tolerance || $x > $x1 + $tolerance} {
+        lappend stray "[$inst getName]:[format %.2f [um $x]]"
+      }
+    }
+    if {![llength $centres]} {
+      lappend stray "$name:no_registers"
+      continue
+    }
+    incr registers [llength $centres]
+    puts [format "STATION %-15s %3d registers, x %.2f to %.2f um, mean %.2f, span %.2f to %.2f" $name \
+      [llength $centres] [um [tcl::mathfunc::min {*}$centres]] [um [tcl::mathfunc::max {*}$centres]] \
+      [um [expr {[tcl::mathop::+ {*}$centres] / double([llength $centres])}]] [um $x0] [um $x1]]
+  }
+  target stations [expr {$registers > 0 && ![llength $stray]}] \
+    "$registers station registers, [llength $stray] outside their span by over 2 um [lrange $stray 0 3]"
 }
 
 # SCAN

@@ -68,6 +68,27 @@ set region [odb::dbRegion_create [ord::get_db_block] spine]
 odb::dbBox_create $region 0 [expr {round($spine_low * $dbu)}] [expr {round($die_width * $dbu)}] \
     [expr {round($spine_high * $dbu)}]
 
+# STATION FENCES
+# Each station's registers and clock gates are fenced at the place that its loads and the data
+# flow give it. The fences leave the spine's middle rows and the rows between their bands free,
+# so that the clock trunk and the port, repair, hold and tree buffers, which join no fence, find
+# room beside the stations instead of being pushed far off by legalizing.
+set fences [station_fence_boxes $block]
+check_station_fences $block $fences
+foreach fence $fences {
+    lassign $fence name patterns boxes
+    set members [station_members $block $patterns]
+    if {![llength $members]} { error "fence $name: no instance matches $patterns" }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes { odb::dbBox_create $region {*}$box }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    set box [lindex $boxes 0]
+    puts [format "fence %-15s %3d instances, x %.3f to %.3f um, %d boxes" $name [llength $members] \
+        [expr {double([lindex $box 0]) / $dbu}] [expr {double([lindex $box 2]) / $dbu}] [llength $boxes]]
+}
+
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 

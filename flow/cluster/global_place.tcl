@@ -8,6 +8,7 @@ place_spine_pins
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+release_fences
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

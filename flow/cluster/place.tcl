@@ -8,11 +8,13 @@ estimate_parasitics -placement
 # Repair also builds the buffer tree of scan_en, which reaches every top flop.
 buffer_ports -inputs -outputs
 repair_design
+release_fences
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+release_fences
 detailed_placement
 check_placement -verbose
 

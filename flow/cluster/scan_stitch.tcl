@@ -28,27 +28,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set engine_of $chain $engine
 }
 
-# True when the flop's output reaches an engine pin through logic, stopping at flops.
-proc drives_engine {inst} {
-    set nets [list [[$inst findITerm QN] getNet]]
-    set seen {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL" || [dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach term [$net getITerms] {
-            set load [$term getInst]
-            set master [$load getMaster]
-            if {[$master isBlock]} { return 1 }
-            if {![$term isInputSignal] || [string match SDFH* [$master getName]]} continue
-            foreach output [$load getITerms] {
-                if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-            }
-        }
-    }
-    return 0
-}
-
 # SEGMENTS BY LOCATION
 # The spine is cut into eight slices of equal flop count, west to east, and each goes to the
 # chain whose engine is nearest in x (south row first). A segment runs east to west in bands

@@ -107,6 +107,27 @@ proc check_engines {} {
     }
 }
 
+# True when the flop's output reaches an engine pin through logic, stopping at flops.
+proc drives_engine {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach term [$net getITerms] {
+            set load [$term getInst]
+            set master [$load getMaster]
+            if {[$master isBlock]} { return 1 }
+            if {![$term isInputSignal] || [string match SDFH* [$master getName]]} continue
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return 0
+}
+
 # SPINE AND PINS
 proc spine_box {} {
     foreach region [[ord::get_db_block] getRegions] {
@@ -115,16 +136,58 @@ proc spine_box {} {
     error "no spine region"
 }
 
-# West and east ports stay within the spine's height on M4 and M6.
+# West and east ports stay within the spine's height on M4 and M6. Each east_* port mirrors its
+# west_* partner, at the same height on the same layer, so that neighbouring clusters join with
+# straight wires; the match ports take the other places on the east edge.
 proc place_spine_pins {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set spine [spine_box]
     set range [format "%.3f-%.3f" [expr {double([$spine yMin]) / $dbu}] [expr {double([$spine yMax]) / $dbu}]]
     set west [lmap port [get_ports {west_* clk rst_n cluster_id* scan_*}] { get_full_name $port }]
-    set east [lmap port [get_ports {east_* match_*}] { get_full_name $port }]
+    set east [lmap port [get_ports {match_*}] { get_full_name $port }]
+    set pairs {}
+    foreach port [get_ports {west_*}] {
+        set name [get_full_name $port]
+        set partner [regsub {^west_} $name east_]
+        if {[[ord::get_db_block] findBTerm $partner] eq "NULL"} { error "$name has no partner $partner" }
+        lappend pairs $name $partner
+    }
+    if {[llength $pairs] != 2 * [llength [get_ports {east_*}]]} { error "some east_* port has no west partner" }
     set_io_pin_constraint -pin_names $west -region left:$range
     set_io_pin_constraint -pin_names $east -region right:$range
+    set_io_pin_constraint -mirrored_pins $pairs
     place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+}
+
+# STATION FENCES
+# Cells that a step puts in, such as placement, tree, repair and hold buffers, join the fence of
+# the cell they serve. They are taken out again before legalizing, so that each fence holds only
+# its station's registers and gates, and the buffers go to the free rows beside it.
+source $::env(FLOW_DIR)/cluster/stations.tcl
+
+proc release_fences {} {
+    set block [ord::get_db_block]
+    set patterns {}
+    foreach fence [station_fence_boxes $block] {
+        dict set patterns [lindex $fence 0] [lindex $fence 1]
+    }
+    set released 0
+    foreach group [$block getGroups] {
+        if {![dict exists $patterns [$group getName]]} { error "group [$group getName] is no station fence" }
+        foreach inst [$group getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            set own 0
+            foreach pattern [dict get $patterns [$group getName]] {
+                if {[regexp $pattern $name]} { set own 1 }
+            }
+            if {!$own} {
+                $group removeInst $inst
+                incr released
+            }
+        }
+    }
+    puts "FENCES $released inserted cells taken out of the station fences"
+    return $released
 }
 
 # ROUTING AND REPAIR SETTINGS

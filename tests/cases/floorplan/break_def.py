@@ -233,8 +233,35 @@ def engine_scan_chains(design):
 
 # CLUSTER CASES
 def cluster_pin_layer(design):
-    # west_valid on M5, a vertical layer, in place of M6.
-    design.edit(r"^(    - west_valid \+ NET .*\n(?:      .*\n)*?        \+ LAYER )M6 ", r"\g<1>M5 ")
+    # match_ready on M5, a vertical layer, in place of M4 or M6. A port without an east_* or
+    # west_* partner, so that the pin pairs stay alike.
+    design.edit(r"^(    - match_ready \+ NET .*\n(?:      .*\n)*?        \+ LAYER )M[46] ", r"\g<1>M5 ")
+
+
+def cluster_pin_pair(design):
+    # east_data[5] moved 0.192 um up the east edge, on its own layer, off the height of
+    # west_data[5].
+    pattern = r"^(    - east_data\[5\] \+ NET .*\n(?:      .*\n)*?        \+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)"
+    match = re.search(pattern, design.text, re.M)
+    if not match:
+        sys.exit("no pin east_data[5]")
+    design.text = design.text[:match.start(2)] + str(int(match.group(2)) + 192) + design.text[match.end(2):]
+
+
+def cluster_station_moved(design):
+    # Every register of match station M1 moved one column pitch (89.856 um) east, into column
+    # 2, as the placer had left it without a fence.
+    _, statements = design.section("COMPONENTS")
+    moved = 0
+    for statement in statements:
+        instance = name_of(statement)
+        if instance.replace("\\", "").startswith("g_column[1].u_match.") and statement.split()[2].startswith("SDFH"):
+            match = component(design, instance)
+            move_component(design, instance, x=int(match.group(4)) + 89856)
+            moved += 1
+    if not moved:
+        sys.exit("no register of g_column[1].u_match")
+    print(f"{moved} registers of g_column[1].u_match moved 89.856 um east")
 
 
 def cluster_pin_side(design):
@@ -255,23 +282,37 @@ def cluster_macro_orientation(design):
     move_component(design, "u_engine5", orient="N")
 
 
+def move_column(design, column, x):
+    # Both engines of the column to x, and the registers of the stations that stand on the
+    # column (its tap, match station, collector and reset register, and on column 3 also P1,
+    # P2 and the east credit register) by as much, so that only the columns' spacing changes.
+    south = f"u_engine{column}"
+    step = x - int(component(design, south).group(4))
+    for instance in (south, f"u_engine{column + 4}"):
+        move_component(design, instance, x=x)
+    prefixes = [f"g_column[{column}]."] + (["u_pass1.", "u_pass2.", "u_credit_forward_east."] if column == 3 else [])
+    _, statements = design.section("COMPONENTS")
+    for statement in statements:
+        instance = name_of(statement)
+        registers = statement.split()[2].startswith("SDFH")
+        if registers and any(instance.replace("\\", "").startswith(prefix) for prefix in prefixes):
+            match = component(design, instance)
+            move_component(design, instance, x=int(match.group(4)) + step)
+
+
 def cluster_channels(design):
     # The two east columns pushed against the core's east edge, so the middle channel
     # opens to 13.39 um.
     core_east = 363528
     width = 85320
-    move_component(design, "u_engine3", x=core_east - width)
-    move_component(design, "u_engine7", x=core_east - width)
-    move_component(design, "u_engine2", x=core_east - 2 * width)
-    move_component(design, "u_engine6", x=core_east - 2 * width)
+    move_column(design, 3, core_east - width)
+    move_column(design, 2, core_east - 2 * width)
 
 
 def cluster_column_overlap(design):
     # The second column moved 5.54 um west, 1 um into the first. The channel east of it
     # opens to 10.07 um, still inside the limit.
-    for instance in ("u_engine1", "u_engine5"):
-        match = component(design, instance)
-        move_component(design, instance, x=int(match.group(4)) - 5536)
+    move_column(design, 1, int(component(design, "u_engine1").group(4)) - 5536)
 
 
 def cluster_engine_count(design):
@@ -349,6 +390,8 @@ CASES = {
     "engine_scan_flops": engine_scan_flops,
     "engine_scan_chains": engine_scan_chains,
     "cluster_pin_layer": cluster_pin_layer,
+    "cluster_pin_pair": cluster_pin_pair,
+    "cluster_station_moved": cluster_station_moved,
     "cluster_pin_side": cluster_pin_side,
     "cluster_routing_signal": cluster_routing_signal,
     "cluster_macro_orientation": cluster_macro_orientation,
