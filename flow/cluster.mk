@@ -16,6 +16,11 @@ CLUSTER_PLACE_DENSITY ?= 0.6
 # Most that a clock branch's mean arrival may stray from its column's target, in ps; sign-off's
 # window for registers on port paths is 5% of the period either side of the mean.
 CLUSTER_BRANCH_WINDOW ?= 25
+# How far ahead of the top registers' mean the registers behind the west, east credit and reset
+# inputs are clocked, and how far after it the pass-through line with the egress, in ps at the
+# slow corner. Sign-off's window for registers on port paths is 5% of the period (55.5 ps).
+CLUSTER_EARLY_PORT_REGISTERS ?= 40
+CLUSTER_LATE_PORT_REGISTERS ?= 0
 
 .PHONY: cluster cluster-synth cluster-place cluster-congestion cluster-pictures cluster-standin
 
@@ -66,8 +71,10 @@ CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=f
   ENGINE_LEF=$(CLUSTER_ENGINE_LEF) ENGINE_LIB=$(CLUSTER_ENGINE_LIB) \
   CLUSTER_NETLIST=$(CLUSTER_DIR)/synth/netlist.v CLUSTER_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_SCAN_SDC=$(CLUSTER_SCAN_SDC) \
   EDGE_MARGIN=$(CLUSTER_EDGE_MARGIN) COLUMN_CHANNEL=$(CLUSTER_COLUMN_CHANNEL) \
-  SPINE_HEIGHT=$(CLUSTER_SPINE_HEIGHT) PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) BRANCH_WINDOW=$(CLUSTER_BRANCH_WINDOW)
-CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl $(CLUSTER_FUNC_SDC)) $(call engine_view,$(CLUSTER_ENGINE_LEF))
+  SPINE_HEIGHT=$(CLUSTER_SPINE_HEIGHT) PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) BRANCH_WINDOW=$(CLUSTER_BRANCH_WINDOW) \
+  EARLY_PORT_REGISTERS=$(CLUSTER_EARLY_PORT_REGISTERS) LATE_PORT_REGISTERS=$(CLUSTER_LATE_PORT_REGISTERS)
+CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl flow/cluster/stations.tcl $(CLUSTER_FUNC_SDC)) \
+  $(call engine_view,$(CLUSTER_ENGINE_LEF))
 
 # cluster_stage: stage name, previous stage or netlist, script, further inputs
 define cluster_stage
@@ -117,7 +124,8 @@ endef
 
 # CLOCK TREE AND REPAIR
 $(eval $(call cluster_corner_stage,7_tree,$(CLUSTER_DIR)/5_place.odb,clock_tree,$(CLUSTER_ENGINE_CLOCK)))
-$(eval $(call cluster_corner_stage,8_repair,$(CLUSTER_DIR)/7_tree.odb,tree_repair,flow/common/check_supplies.tcl $(CLUSTER_SCAN_SDC)))
+$(eval $(call cluster_corner_stage,8_repair,$(CLUSTER_DIR)/7_tree.odb,tree_repair,flow/common/check_supplies.tcl \
+  flow/common/scan_reorder.tcl $(CLUSTER_SCAN_SDC)))
 
 # ROUTING
 $(eval $(call cluster_corner_stage,9_global_route,$(CLUSTER_DIR)/8_repair.odb,global_route,\

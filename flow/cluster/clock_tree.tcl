@@ -94,11 +94,26 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
 }
 
+# PORT REGISTERS
+# The port budgets count from the register nearest the top's mean clock arrival, with a 0-ps
+# minimum, and hold takes the early arrival of one register against the late one of the other,
+# with no common path credited. The registers that capture the west, east credit and reset
+# inputs therefore get lines of their own, EARLY_PORT_REGISTERS ps ahead of the mean, and the
+# pass-through line, whose egress drives the east port, is aimed LATE_PORT_REGISTERS ps after it.
+# Both stay inside sign-off's window of 5% of the period around the mean.
+set early_registers {}
+foreach pin [get_fanout -from [get_ports {west_valid west_data[*] west_tag[*] east_credit[*] rst_n}] \
+        -endpoints_only -flat] {
+    dict set early_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+}
+puts "[dict size $early_registers] registers capture the west, east credit and reset ports"
+
 # SINKS BY COLUMN
 # Every sink of the port's net leaves it. Each engine goes to its own column, each clock gate to
 # the column nearest the centre of its registers, and the other registers to the column nearest
 # to them.
 set register_sinks [lrepeat 4 {}]
+set port_sinks [lrepeat 4 {}]
 set engine_sinks [lrepeat 4 {}]
 set gate_sinks [lrepeat 4 {}]
 foreach iterm [$clock_net getITerms] {
@@ -111,6 +126,9 @@ foreach iterm [$clock_net getITerms] {
         set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
         set column [nearest_column [centre_x $loads]]
         lset gate_sinks $column [concat [lindex $gate_sinks $column] [list $iterm]]
+    } elseif {[dict exists $early_registers [string map {\\ {}} [$inst getName]]]} {
+        set column [nearest_column [centre_x [list $iterm]]]
+        lset port_sinks $column [concat [lindex $port_sinks $column] [list $iterm]]
     } else {
         set column [nearest_column [centre_x [list $iterm]]]
         lset register_sinks $column [concat [lindex $register_sinks $column] [list $iterm]]
@@ -119,7 +137,8 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach column {0 1 2 3} {
     puts "column $column: [llength [lindex $register_sinks $column]] registers,\
-        [llength [lindex $gate_sinks $column]] clock gates, [llength [lindex $engine_sinks $column]] engines"
+        [llength [lindex $port_sinks $column]] port registers, [llength [lindex $gate_sinks $column]] clock gates,\
+        [llength [lindex $engine_sinks $column]] engines"
     if {[llength [lindex $engine_sinks $column]] != 2} { error "column $column has no engine pair" }
 }
 
@@ -153,8 +172,9 @@ set sides [list \
     [clock_buffer clock_west $trunk_master [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] $middle_y $trunk] \
     [clock_buffer clock_east $trunk_master [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}] $middle_y $trunk]]
 
-# A branch is a list of column, line buffers, the pins at the line's end, and the net whose
-# registers it clocks.
+# A branch is a list of column, line buffers, the pins at the line's end, the net whose
+# registers it clocks (the first gate's, where gates share the line), and its aim: the column's
+# engines, or the input or output port registers' arrival about the top's mean.
 set initial_delay_stages 6
 set stage_count 0
 set branches {}
@@ -171,17 +191,56 @@ proc delay_line {column node sinks x y} {
     return [list $line $net]
 }
 
+# Gates whose registers copy from one to the next over short wires share one line: those of P1,
+# P2 and the egress, and the head and tail gates of each match station. On one branch only the
+# gates and their trees lie below the branch point, where the derates cost hold that pessimism
+# removal can't credit.
+set shared_gate_groups {
+    {{^u_pass1\.} {^u_pass2\.} {^u_egress\.}}
+    {{^g_column\[\d\]\.u_match\.}}
+}
+proc gate_group {iterm} {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    for {set index 0} {$index < [llength $::shared_gate_groups]} {incr index} {
+        foreach pattern [lindex $::shared_gate_groups $index] {
+            if {[regexp $pattern $name]} { return $index }
+        }
+    }
+    return -1
+}
+
+set pass_columns {}
 foreach column {0 1 2 3} {
     set x [lindex $column_x $column]
     set node [clock_buffer clock_column$column $trunk_master $x $middle_y [lindex $sides [expr {$column / 2}]]]
     foreach iterm [lindex $engine_sinks $column] { $iterm connect $node }
     lassign [delay_line $column $node [lindex $register_sinks $column] $x $middle_y] line net
     lappend direct_nets $net
-    lappend branches [list $column $line {} $net]
-    foreach iterm [lindex $gate_sinks $column] {
-        lassign [delay_line $column $node [list $iterm] $x $middle_y] line net
-        lappend branches [list $column $line [list $iterm] [[[$iterm getInst] findITerm GCLK] getNet]]
+    lappend branches [list $column $line {} $net engines]
+    if {[llength [lindex $port_sinks $column]]} {
+        lassign [delay_line $column $node [lindex $port_sinks $column] $x $middle_y] line net
+        lappend direct_nets $net
+        lappend branches [list $column $line {} $net inputs]
     }
+    set shared {}
+    foreach iterm [lindex $gate_sinks $column] {
+        set group [gate_group $iterm]
+        if {$group >= 0} {
+            dict lappend shared $group $iterm
+            continue
+        }
+        lassign [delay_line $column $node [list $iterm] $x $middle_y] line net
+        lappend branches [list $column $line [list $iterm] [[[$iterm getInst] findITerm GCLK] getNet] engines]
+    }
+    dict for {group gates} $shared {
+        lassign [delay_line $column $node $gates $x $middle_y] line net
+        lappend branches [list $column $line $gates [[[[lindex $gates 0] getInst] findITerm GCLK] getNet] \
+            [expr {$group == 0 ? "outputs" : "engines"}]]
+        if {$group == 0} { lappend pass_columns $column }
+    }
+}
+if {[llength $pass_columns] != 1} {
+    error "the pass-through gates stand in columns {$pass_columns}, not in one"
 }
 detailed_placement
 
@@ -190,19 +249,20 @@ detailed_placement
 # clock gate's registers below the gate.
 set tree_nets [lmap net $direct_nets { $net getName }]
 foreach branch $branches {
-    if {[llength [lindex $branch 2]]} { lappend tree_nets [[lindex $branch 3] getName] }
+    foreach iterm [lindex $branch 2] { lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName] }
 }
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -max_slew 45
+release_fences
 detailed_placement
 
 # The ungated lines now end on the roots of their trees.
 set branches [lmap branch $branches {
-    lassign $branch column line sinks net
+    lassign $branch column line sinks net aim
     if {![llength $sinks]} {
         set driver [[lindex $line end] findITerm Y]
         set sinks [lsearch -all -inline -not [$net getITerms] $driver]
     }
-    list $column $line $sinks $net
+    list $column $line $sinks $net $aim
 }]
 
 # ARRIVALS
@@ -257,16 +317,39 @@ proc column_targets {} {
     return $targets
 }
 
+proc branch_registers {branch} {
+    lassign $branch column line sinks net
+    set registers {}
+    foreach iterm $sinks {
+        set gate_output [[$iterm getInst] findITerm GCLK]
+        if {$gate_output ne "NULL"} { lappend registers {*}[net_registers [$gate_output getNet]] }
+    }
+    if {![llength $registers]} { set registers [net_registers $net] }
+    return $registers
+}
+
 proc branch_report {targets} {
-    set spread {}
+    set arrivals {}
+    set all {}
     foreach branch $::branches {
-        lassign $branch column line sinks net
-        set registers [net_registers $net]
-        set arrival [mean [lmap pin $registers { pin_arrival $pin }]]
-        set left [expr {$arrival - [lindex $targets $column]}]
+        set times [lmap pin [branch_registers $branch] { pin_arrival $pin }]
+        lappend arrivals $times
+        lappend all {*}$times
+    }
+    set top_mean [mean $all]
+    set aims [dict create inputs [expr {$top_mean - $::env(EARLY_PORT_REGISTERS)}] \
+        outputs [expr {$top_mean + $::env(LATE_PORT_REGISTERS)}]]
+    puts [format "top registers' mean %.1f ps, input port registers aimed at %.1f ps, output port registers at %.1f ps" \
+        $top_mean [dict get $aims inputs] [dict get $aims outputs]]
+    set spread {}
+    foreach branch $::branches times $arrivals {
+        lassign $branch column line sinks net aim
+        set arrival [mean $times]
+        set target [expr {$aim eq "engines" ? [lindex $targets $column] : [dict get $aims $aim]}]
+        set left [expr {$arrival - $target}]
         lappend spread $left
         puts [format "column %d, %-24s %4d registers, %d stages, %.1f ps, %+.1f ps from target" $column \
-            [$net getName] [llength $registers] [llength $line] $arrival $left]
+            [$net getName] [llength $times] [llength $line] $arrival $left]
     }
     return $spread
 }

@@ -19,9 +19,20 @@ set route_reports $out/reports
 file mkdir $route_reports
 set route_setup_margin 15
 set route_hold_margin 10
+# Hold repair may use the kit's delay cells, as after the tree.
+set route_hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 # The kit has neither antenna rules nor a diode cell.
 set antenna_diode {}
 source $::env(FLOW_DIR)/common/global_route.tcl
+
+# The repair on the routes legalized its buffers inside the fences they joined, so they are
+# taken out and placed beside them.
+if {[release_fences]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $route_reports/global_route_congestion.rpt
+    estimate_parasitics -global_routing
+}
 
 # FUNCTIONAL MODE
 set_case_analysis 0 [get_ports scan_en]

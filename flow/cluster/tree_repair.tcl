@@ -18,11 +18,72 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# CHAIN ORDER
+# The top's segments were stitched by location before the tree existed, so that many shift
+# connections ran between different gated branches and needed hold buffers. Each segment is
+# now ordered along the tree, as the engine's chain is. Segment k starts behind the buffer of
+# scan_in[k] and ends at the scan input of the engine whose scan output reaches scan_out[k].
+proc chain_port {net} {
+    set start [$net getName]
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen $net]} {
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} { return $chain }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set net $next
+    }
+    error "$start reaches no scan_out port"
+}
+
+set chain_ends {}
+foreach engine [engines] {
+    dict set chain_ends [chain_port [[$engine findITerm scan_out] getNet]] "[$engine getName]/scan_in"
+}
+set scan_in_ports {}
+set scan_out_ports {}
+foreach chain [lsort -integer [dict keys $chain_ends]] {
+    set loads [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+        lappend scan_in_ports "[$buffer getName]/Y"
+    } else {
+        lappend scan_in_ports "scan_in\[$chain\]"
+    }
+    lappend scan_out_ports [dict get $chain_ends $chain]
+}
+set scan_cell_regexp {^SDFH}
+set scan_buffer_regexp {^BUF}
+set scan_inverter_regexp {^INV}
+set scan_clock_cell_regexp {^(BUF|INV|ICG)}
+set scan_data_pin SI
+set scan_output_pin QN
+set scan_clock_pin CLK
+set scan_clock_port clk
+set scan_last_exclude {}
+set scan_last_allowed {apply {{inst} { expr {![drives_engine $inst]} }}}
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+estimate_parasitics -placement
+
 # REPAIR
 # Setup binds at the slow corner and hold at the fast one.
 repair_design
 repair_timing -setup -setup_margin 15
+
+# The port registers' hold against the budget reference is left to repair, since the window
+# around the mean allows no earlier clock. The kit's delay cells, barred elsewhere, take one cell
+# a port bit where two or three buffers would.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
+release_fences
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min -digits 1

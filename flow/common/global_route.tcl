@@ -8,7 +8,13 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+if {[llength $route_hold_cells]} {
+  unset_dont_use $route_hold_cells
+}
 repair_timing -hold -hold_margin $route_hold_margin
+if {[llength $route_hold_cells]} {
+  set_dont_use $route_hold_cells
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_reports/global_route_congestion.rpt
 estimate_parasitics -global_routing

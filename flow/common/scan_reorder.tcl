@@ -48,10 +48,46 @@ proc chain_step {net} {
   return [list "" $buffers]
 }
 
+# A chain's ends are ports, or pins named INSTANCE/PIN where a chain starts at a port
+# buffer's output or ends at a hardened block's scan input.
+proc chain_term {name} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+    set inst [$block findInst $inst_name]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  if {$term eq "NULL"} {
+    error "no chain end $name"
+  }
+  return $term
+}
+
+proc term_location {term} {
+  if {[$term getTypeName] eq "dbITerm"} {
+    return [[$term getInst] getLocation]
+  }
+  lassign [$term getFirstPinLocation] found x y
+  return [list $x $y]
+}
+
+# A chain may end on a flop only if scan_last_exclude doesn't match its name and, where
+# scan_last_allowed names a command, that command accepts the flop.
+proc may_end_chain {inst} {
+  if {[string match $::scan_last_exclude [$inst getName]]} {
+    return 0
+  }
+  if {[info exists ::scan_last_allowed]} {
+    return [{*}$::scan_last_allowed $inst]
+  }
+  return 1
+}
+
 proc walk_chain {in_port out_port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $in_port] getNet]
-  set out_term [$block findBTerm $out_port]
+  set net [[chain_term $in_port] getNet]
+  set out_term [chain_term $out_port]
   if {[$out_term getNet] eq "NULL"} {
     error "$out_port is not connected"
   }
@@ -232,28 +268,27 @@ foreach in_port $scan_in_ports out_port $scan_out_ports {
   }
   set before_length [chain_length $members]
 
-  lassign [[$block findBTerm $in_port] getFirstPinLocation] found x y
   set before_changes [leaf_changes $members]
-  set ordered [order_by_tree $members [list $x $y]]
+  set ordered [order_by_tree $members [term_location [chain_term $in_port]]]
 
-  # The chain must not end on a flop that scan_last_exclude matches.
+  # The chain must end on a flop that may_end_chain accepts.
   set last [expr {[llength $ordered] - 1}]
-  while {$last > 0 && [string match $scan_last_exclude [[lindex $ordered $last] getName]]} {
+  while {$last > 0 && ![may_end_chain [lindex $ordered $last]]} {
     incr last -1
   }
-  if {[string match $scan_last_exclude [[lindex $ordered $last] getName]]} {
+  if {![may_end_chain [lindex $ordered $last]]} {
     error "chain $chain has no flop it may end on"
   }
   set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
-  set previous [[$block findBTerm $in_port] getNet]
+  set previous [[chain_term $in_port] getNet]
   foreach inst $ordered {
     set scan_input [$inst findITerm $scan_data_pin]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm $scan_output_pin] getNet]
   }
-  set out_term [$block findBTerm $out_port]
+  set out_term [chain_term $out_port]
   $out_term disconnect
   $out_term connect $previous
 

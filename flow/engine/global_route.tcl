@@ -18,6 +18,7 @@ set_false_path -from [get_ports scan_en]
 set route_reports $reports
 set route_setup_margin 15
 set route_hold_margin 10
+set route_hold_cells {}
 # The kit has neither antenna rules nor a diode cell.
 set antenna_diode {}
 source $::env(FLOW_DIR)/common/global_route.tcl
