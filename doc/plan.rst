@@ -133,10 +133,26 @@ Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. ``clk``
 enters on the west edge inside the spine. The top's tree has its root at the
 spine's centre and a balanced trunk west and east to the four column centres.
 Each column branch feeds the column's tap, station and collector registers and
-the clock pins of its two engines. The engine pins are driven early by the
-engine's own insertion delay, the mean insertion of its registers that the
-engine's flow writes beside its timing views. The registers on the west and
-east ports must lie within the clock check's window of the mean arrival.
+the clock pins of its two engines. The clock gates of P1, P2 and the egress
+share one delay line from the column 3 node, and the head and tail gates of
+each match station share one line from their column's node, because their
+registers copy into each other over short wires. The engine pins are driven
+early by the engine's own insertion delay, the mean insertion of its
+registers that the engine's flow writes beside its timing views. The registers on the west and
+east ports must lie within the clock check's window of the mean arrival,
+5% of the period (55.5 ps).
+
+The port budgets count from the register nearest the top's mean arrival,
+with a 0-ps minimum at the inputs. Their hold check takes the early arrival
+of that register against the late arrival of the register behind the port,
+with no credit for the trunk that the two clock paths share, so the 5%
+derates open about 65 ps between them at the slow corner and 34 ps at the
+fast one. The registers that capture the west, east credit and reset inputs
+therefore have delay lines of their own, aimed 40 ps ahead of the mean at the
+slow corner, inside the window. The pass-through line, whose egress drives the
+east port, is aimed at the mean. What the window leaves of the input holds is
+repaired with the kit's delay cells, one cell a bit.
+
 Inside the engine the SRAMs' clock pins are fed three buffers above their
 register leaf, ahead of the registers, because each SRAM input needs 50 ps of
 hold and the SRAM paths have over 200 ps of setup to spare.
@@ -165,9 +181,11 @@ runs from ``scan_in[k]`` through a segment of top registers and then through
 ``u_engine``\ *k*. The top holds about 2,200 flops (estimate), so each top
 segment is about 280 flops long and the chains stay balanced. Chains are
 stitched by location after the first global placement. Once the clock tree is
-built, the engine's chain is stitched again along the tree, so that flops on
-one leaf follow each other and hold buffers on shift connections are few
-(run record Engine hold buffers at their cause).
+built, the engine's chain and the top's segments are stitched again along the
+tree, so that flops on one leaf follow each other and hold buffers on shift
+connections are few (run records Engine hold buffers at their cause and
+Cluster stations at their places). A top segment still ends on a flop that
+drives no engine pin.
 
 Floorplan
 ---------
@@ -303,9 +321,198 @@ keep about half of M4 for their local nets, which raises it to 21.9 um, so
 we plan 24.03 um (89 rows, 657 derated tracks). This is an estimate, and the
 first global route of the cluster and its congestion map in runs/ fix it.
 
-The west and east ports sit at the spine's ends on M4 and M6. The column
-stations (tap, match station, credit collector) stand at each column's
-centre, P1 beside the column 3 tap, and P2, the egress and M3 at the east end.
+The west and east ports sit at the spine's ends on M4 and M6. Every
+``east_*`` pin, ``east_credit`` included, stands at exactly the height, on the
+layer and in the size of its ``west_*`` partner, so that the chip joins
+neighbouring clusters with straight wires. The match ports take the other
+places on the east edge, and the clock, reset, ``cluster_id`` and scan ports
+stay on the west edge.
+
+Stations
+~~~~~~~~
+
+Each station's registers and clock gates are fenced in the spine where their
+loads and the data flow put them. The fences are listed in
+``flow/cluster/stations.tcl``, and the floorplan script finds the registers by
+their names in the netlist. Buffers that later steps add (port, repair, hold
+and clock tree buffers) join no fence, so every fence leaves free rows beside
+it, and no fence is more than half full, to keep legalizing from moving cells
+far.
+
+The spine has 89 rows. Its middle 9 rows stay free for the clock trunk, the
+column nodes and their delay lines. An inner band of 13 rows on each side of
+them holds the stations that serve both engines of a column, and an outer band
+of 21 rows on each side holds the stations that serve only the buses. The 4
+rows between the bands and the 2 rows at each edge stay free for buffers.
+
+The x spans follow from the engine's pins, which every column repeats at the
+same offsets from its west edge: ``chunk_*`` from 22.2 to 63.3 um,
+``match_*`` from 68.7 to 82.4 um and ``credit_*`` from 82.6 to 83.8 um.
+
+.. list-table:: Station fences
+   :header-rows: 1
+   :widths: 26 36 10 12 16
+
+   * - Station
+     - x span (um)
+     - Band
+     - Registers
+     - Fence use
+   * - ingress and R0
+     - 2.7 to 18.7 from the west edge
+     - outer
+     - 178
+     - 36%
+   * - credit forward west
+     - 8.0 to 20.0 from the west edge
+     - inner
+     - 32
+     - 14%
+   * - tap *j* and R1 of column *j*
+     - 22.5 to 63.5 from the column's west edge
+     - inner
+     - 173
+     - 22%
+   * - match station M\ *j*
+     - 65.0 to 80.5 from the column's west edge
+     - inner
+     - 125 to 127
+     - 43%
+   * - credit collector *j*
+     - 81.5 to 85.5 from the column's west edge
+     - inner
+     - 9
+     - 12%
+   * - credit forward middle
+     - 4.5 either side of the die's centre
+     - outer
+     - 32
+     - 11%
+   * - P1
+     - 1.0 to 20.5 from column 3's west edge
+     - both
+     - 177
+     - 18%
+   * - P2
+     - 22.5 to 52.5 from column 3's west edge
+     - outer
+     - 177
+     - 19%
+   * - credit forward east
+     - 54.0 to 61.0 from column 3's west edge
+     - outer
+     - 32
+     - 15%
+   * - egress
+     - 20 to 2 from the east edge
+     - outer
+     - 177
+     - 32%
+
+The ingress, R0 and the east credit register stand at the ports whose inputs
+they sample, and the west credit register and the egress at the ports they
+drive. The east fences count from column 3 where they can, so that they stay
+apart on the narrower stand-in engine that places the cluster in a clean
+checkout. The taps, match stations and collectors stand over their engines' pins,
+so the drops to the engines and the records' wires from them are short and
+alike in every column. The credit forward registers split the way between the
+two ports into two hops of about 160 um, one a cycle.
+
+P1, P2 and the egress could stand a third of the spine apart, so that each hop
+had wire of its own. Every cut west of column 3 would then carry 177 more long
+wires, about 500 instead of 280 to 330, and the pass-through would need
+repeaters of its own along the whole spine, about six a bit or 1,000 in all,
+as the chunk bus has. Instead P1 stands beside the column 3 tap, where the
+chunk bus already arrives, so the first hop shares the chunk bus's wires and
+repeaters, and P2 and the egress follow 26 and 36 um apart. Such short hops
+lose hold to the derates below the point where the launch and capture clocks
+part, so the three clock gates share one delay line, and only the gates and
+their own trees lie below the branch point.
+
+The hops below were measured on the routed cluster of the run record Cluster
+stations at their places (``make bus-plan``). A length is the distance
+between the stations' mean x, and the slack is that of the hop's worst setup
+path at the slow corner.
+
+.. list-table:: Hops
+   :header-rows: 1
+   :widths: 34 12 16 12 14
+
+   * - Hop
+     - Length (um)
+     - Repair buffers
+     - Hold buffers
+     - Slack (ps)
+   * - west port to ingress
+     - 12
+     - 0
+     - 622
+     - 346.3
+   * - ingress to taps (column 3)
+     - 300
+     - 1,047
+     - 0
+     - 246.8
+   * - ingress to P1
+     - 279
+     - 1,058, nearly all shared with the taps
+     - 0
+     - 215.8
+   * - P1 to P2
+     - 26
+     - 11
+     - 6
+     - 631.9
+   * - P2 to egress
+     - 36
+     - 12
+     - 0
+     - 649.0
+   * - egress to east port
+     - 10
+     - 0
+     - 141
+     - 350.1
+   * - engines to match stations
+     - about 10
+     - 33
+     - 104
+     - 340.1
+   * - M\ *j* to M\ *j*\+1
+     - 90
+     - 116 to 126
+     - 0 to 45
+     - 235.3
+   * - M3 to match port
+     - 15
+     - 0
+     - 46
+     - 229.0
+   * - collector *j* to collector *j*-1
+     - 90
+     - 11 to 14
+     - 0 to 2
+     - 495.7
+   * - east port to credit forward east
+     - 32
+     - 0
+     - 135
+     - 301.1
+   * - credit forward east to middle
+     - 150
+     - 92
+     - 0
+     - 609.2
+   * - credit forward middle to west
+     - 164
+     - 78
+     - 0
+     - 557.8
+
+The repair puts a repeater about every 45 um on the spine, so a 90-um column
+hop takes two a bit, one of which parts the scan load from the long wire.
+Every hop meets setup with at least 210 ps to spare. Most hold buffers sit at
+the ports, where the 0-ps minimum budgets count from the mean clock arrival.
 
 Layers
 ------
@@ -485,7 +692,7 @@ up to 290 ps of wire and buffers on it, so the engine leaves 780 ps outside.
 
 The engine's budgets hold in all eight placements because every engine's
 ports face the spine at the same x offset in its column (the north engines are
-mirrored about x), and the taps and stations stand at the column centre. The
+mirrored about x), and the taps and stations stand over the engines' pins. The
 wires between a station and its two engines are therefore short and alike,
 under 30 um, and take about 180 ps of a 555-ps budget at the slow corner
 (estimate). Flat timing across both levels confirms the top's side.
@@ -542,8 +749,10 @@ grid, IR drop, DRC and LVS. Our own scripts cover the rest:
 - flat timing of the cluster with the engines' extracted parasitics, which
   confirms the engine port budgets,
 - the floorplan target script (flow/check_floorplan), which checks aspect,
-  starting utilization, channel widths, pin sides, macro orientation and
-  routing layers, and the SLVT share.
+  starting utilization, channel widths, pin sides and the east pins' match
+  with their west partners, the stations' places (every register within 2 um
+  of its fence's x span), macro orientation and routing layers, and the SLVT
+  share.
 
 Figures in this plan are estimates until the first synthesis and placement.
 The measured values are recorded in runs/.
