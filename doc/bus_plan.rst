@@ -16,14 +16,14 @@ between the two rows of engines. We have five:
 
 No top signal crosses an engine, and there are no feedthroughs.
 
-The figures below are measured on the routed cluster with ``make bus-plan``
-on the cluster route of commit 8a85b3b, the layout of cluster sign-off 3,
-unless a column or row says it is the plan's. The target reads
-``build/cluster/final.odb``, extracts parasitics and writes
-``build/cluster/reports/bus_plan.txt``. Timing is for ``func`` at the
-slow corner. A bus is the set of nets on paths from its source stations to its
-sink stations, and its repeaters are the buffers and inverters that the flow
-put on those nets. x is measured from the die's west edge.
+The figures below are measured with ``make bus-plan`` on the cluster route of
+commit 31653d0 (the flow of release 1.2), unless a column or row says it is
+the plan's or release 1.0's. The target reads ``build/cluster/final.odb``,
+extracts parasitics and writes ``build/cluster/reports/bus_plan.txt``. Timing
+is for ``func`` at the slow corner. A bus is the set of nets on paths from its
+source stations to its sink stations, and its repeaters are the buffers and
+inverters that the flow put on those nets. x is measured from the die's west
+edge.
 
 Floorplan
 ---------
@@ -55,80 +55,187 @@ snapping to the grid. It is 12.86 um lower, mostly because each engine is
 Stations
 --------
 
+Each station is fenced in the spine (plan, Stations). The fence column gives
+the plan's x span with the measured column edges, which lie 42.66 um west of
+the column centres. The measured columns give the mean, least and greatest x
+of the registers' centres.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 14 22 28
+   :widths: 28 12 18 14 14 14
 
    * - Station
      - Registers
-     - Plan x (um)
-     - Measured x (um), mean
-     - Spread of its registers (um)
+     - Fence (um)
+     - Mean x (um)
+     - Least x (um)
+     - Greatest x (um)
    * - ingress
      - 177
-     - 8
-     - 38.3
-     - 27.8 to 150.0
-   * - tap 0, 1, 2, 3
-     - 172 each
-     - column centres
-     - 48.1, 136.2, 227.4, 315.2
-     - tap 0 from 29.2 to 112.6, taps 1 and 2 within 49 each, tap 3 from
-       182.3 to 337.4
+     - 2.7 to 18.7
+     - 11.6
+     - 3.4
+     - 18.0
+   * - tap 0
+     - 172
+     - 26.8 to 67.8
+     - 47.0
+     - 27.5
+     - 67.2
+   * - tap 1
+     - 172
+     - 116.7 to 157.7
+     - 136.6
+     - 117.4
+     - 157.0
+   * - tap 2
+     - 172
+     - 206.5 to 247.5
+     - 226.4
+     - 207.2
+     - 246.9
+   * - tap 3
+     - 172
+     - 296.4 to 337.4
+     - 311.6
+     - 297.1
+     - 330.7
    * - P1
      - 177
-     - 290
-     - 336.9
-     - 316.1 to 347.8
+     - 274.9 to 294.4
+     - 290.9
+     - 286.5
+     - 293.7
    * - P2
      - 177
-     - 345
-     - 348.6
-     - 337.3 to 356.6
+     - 296.4 to 326.4
+     - 317.3
+     - 297.1
+     - 325.7
    * - egress
      - 177
-     - 345
-     - 357.1
-     - 338.3 to 361.9
-   * - M0, M1, M2, M3
-     - 125 to 127
-     - column centres
-     - 161.0, 246.4, 330.7, 354.8
-     - M0 from 74.2 to 171.6
-   * - collectors 0, 1, 2, 3
-     - 9 each
-     - column centres
-     - 120.9, 149.7, 215.1, 282.5
-     - collector 3 from 205.9 to 357.5
-   * - credit forward east, middle, west
-     - 32 each
-     - 345, 177, 8
-     - 150.3, 139.9, 109.6
-     - within 47 um each
+     - 343.5 to 361.5
+     - 353.3
+     - 344.2
+     - 360.9
+   * - M0
+     - 125
+     - 69.3 to 84.8
+     - 78.8
+     - 70.7
+     - 84.2
+   * - M1
+     - 126
+     - 159.2 to 174.7
+     - 168.5
+     - 160.8
+     - 174.0
+   * - M2
+     - 127
+     - 249.0 to 264.5
+     - 258.1
+     - 250.3
+     - 263.9
+   * - M3
+     - 127
+     - 338.9 to 354.4
+     - 348.7
+     - 340.9
+     - 353.7
+   * - collector 0
+     - 9
+     - 85.8 to 89.8
+     - 87.4
+     - 86.5
+     - 89.1
+   * - collector 1
+     - 9
+     - 175.7 to 179.7
+     - 177.4
+     - 176.3
+     - 179.0
+   * - collector 2
+     - 9
+     - 265.5 to 269.5
+     - 267.0
+     - 266.2
+     - 268.8
+   * - collector 3
+     - 9
+     - 355.4 to 359.4
+     - 356.2
+     - 356.1
+     - 357.4
+   * - credit forward east
+     - 32
+     - 327.9 to 334.9
+     - 331.1
+     - 328.6
+     - 334.2
+   * - credit forward middle
+     - 32
+     - 177.3 to 186.3
+     - 181.1
+     - 178.0
+     - 185.6
+   * - credit forward west
+     - 32
+     - 8.0 to 20.0
+     - 17.4
+     - 14.6
+     - 19.3
    * - reset R0
      - 1
-     - 8
-     - 123.5
+     - 2.7 to 18.7, with the ingress
+     - 6.1
      -
-   * - reset R1 of columns 0 to 3
-     - 1 each
-     - column centres
-     - 146.5, 178.6, 211.9, 211.0
+     -
+   * - reset R1 of column 0
+     - 1
+     - with tap 0
+     - 67.2
+     -
+     -
+   * - reset R1 of column 1
+     - 1
+     - with tap 1
+     - 157.0
+     -
+     -
+   * - reset R1 of column 2
+     - 1
+     - with tap 2
+     - 246.9
+     -
+     -
+   * - reset R1 of column 3
+     - 1
+     - with tap 3
+     - 326.0
+     -
      -
 
-The taps stand at their column centres as planned, because their loads are
-the two engines' pins above and below them. The other stations differ from the
-plan. The floorplan fixes only the spine region, and the timing-driven placer
-placed the stations' registers freely inside it:
+Every register stands inside its station's fence, so the stations stand where
+the plan puts them:
 
-- The match stations moved east by about one column, so M0 stands in column 1
-  and the records of engines 0 and 4 travel 114 um to it.
-- The credit forward registers gather in column 1, between 103 and 179 um,
-  instead of at the east end, the centre and the west end.
-- The reset registers R0 and R1 stand between 123 and 212 um.
-- P1, P2 and the egress sit within 21 um of each other at the east end.
+- The ingress (11.6 um), R0 (6.1 um) and the west credit register (17.4 um)
+  stand at the west port, and the egress (353.3 um) at the east port.
+- Taps 0 to 2 stand within 0.4 um of their column centres and tap 3 5.0 um
+  west of its centre. Each tap spreads over 34 to 40 um of its 41-um fence
+  over the engines' ``chunk_*`` pins.
+- The match stations stand 74.1 to 74.8 um from their column's west edge, over
+  the engines' ``match_*`` pins (68.7 to 82.4 um), and 89.6 to 90.7 um apart.
+- The collectors stand 82.3 to 83.2 um from their column's west edge, at the
+  engines' ``credit_*`` pins (82.6 to 83.8 um).
+- P1 stands 279.2 um east of the ingress, beside tap 3, and P2 and the egress
+  follow 26.4 and 36.0 um apart.
+- The credit forward registers stand at 331.1, 181.1 and 17.4 um, so the lane
+  from the east port crosses the cluster in hops of 150.1 and 163.7 um. The
+  middle one stands 0.7 um west of the die's centre.
 
-Every station keeps its registers, so the cycle counts below do not change.
+In release 1.0, which had no fences, the ingress spread from 27.8 to 150.0 um
+and M0 stood at 161.0 um, in column 1. Every station keeps its registers, so
+the cycle counts below do not change.
 
 Buses
 -----
@@ -141,7 +248,7 @@ valid) and eight delivery bits decoded from the cluster and engine fields. The
 bus loads the four taps and P1. Each tap drives ``chunk_*`` to both engines of
 its column, with a separate ``chunk_valid`` for each, on vertical wires
 straight onto the engines' north-edge pins. These drops are on M3 and M5
-(10,330 and 6,438 um) as planned.
+(10,132 and 6,987 um) as planned.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -201,57 +308,81 @@ Repeaters
      - Total
      - Shared with another bus
    * - chunk
-     - 171
-     - 968
-     - 926
-     - 2,065
-     - 946
+     - 177
+     - 1,055
+     - 284
+     - 1,516
+     - 1,045
    * - pass-through
      - 177
-     - 992
-     - 293
-     - 1,462
-     - 941
+     - 1,083
+     - 30
+     - 1,290
+     - 1,038
    * - match
      - 63
-     - 193
-     - 82
-     - 338
-     - 6
+     - 371
+     - 93
+     - 527
+     - 10
    * - credit
-     - 32
-     - 194
-     - 1
-     - 227
-     - 0
+     - 64
+     - 225
+     - 46
+     - 335
+     - 7
    * - reset
-     - 0
-     - 41
-     - 6
-     - 47
-     - 11
+     - 1
+     - 33
+     - 16
+     - 50
+     - 24
    * - all buses, each counted once
-     - 443
-     - 1,441
-     - 1,303
-     - 3,187
+     - 482
+     - 1,719
+     - 455
+     - 2,656
      -
 
 The plan estimated 708 repeaters for the chunk bus, four for each of its 177
 bits, placed for slew on the 300-um run from the ingress to the column 3 tap
-and P1. The spine segment took 949 repair buffers, 5.4 a bit, and these serve
-the pass-through as well. The taps' drops to the engines took only 11.
+and P1. The spine segment from the ingress to the taps took 1,054 repair
+buffers, 6.0 a bit. The first hop of the pass-through, from the ingress to P1,
+runs on the same nets and took 1,061, so nearly all of these serve both buses.
+The taps' drops to the engines took one.
 
-Each chunk input and ``rst_n`` still starts at a buffer. For six chunk inputs
-(``west_valid`` and five bits of ``west_tag``) and for ``rst_n`` the repair
-replaced the flow's port buffer with one of its own, which counts as a repair
-buffer, so the chunk bus has 171 port buffers and the reset bus none.
+The match records now travel three column hops from M0 to M3, which took 134,
+111 and 116 repair buffers, and the credit lanes from the east port two hops
+of 150 and 164 um, which took 101 and 84. The match and credit buses took
+371 and 225 repair buffers in all (release 1.0: 193 and 194).
 
-Most hold buffers sit where a path is short. The west port's inputs took 921
-at the ingress (the minimum input delay is 0 ps), and the hops P1 to P2 and P2
-to the egress, whose stations ended up side by side, took 118 and 175.
-The engines' records took 177 repair and 82 hold buffers on their way to the
-match stations, which stand about a column east of their engines.
+The buses have 482 port buffers: 177 on the west chunk inputs, 177 on the
+east pass-through outputs, 62 on the match outputs and one on
+``match_ready``, 32 on each credit port and one on ``rst_n``. The report sorts
+buffers by the names that the flow gives them, so a port buffer that hold
+repair resized to a delay cell still counts as a port buffer.
+
+The buses hold 455 hold buffers, each counted once (release 1.0: 1,303). Most
+of them sit at three ports:
+
+- 272 between the west port and the ingress, about 1.5 a bit (release 1.0:
+  921),
+- 55 on the match outputs from M3, and 5 more on ``match_ready`` into M3,
+- 43 between ``east_credit`` and the east credit forward register.
+
+Every port budget has a 0-ps minimum delay and counts from the register
+nearest the top's mean clock arrival, and the hold check takes that register
+early against the port register late. The registers behind the west, east credit and reset
+inputs are therefore clocked 40 ps ahead of the mean at the slow corner,
+inside the clock check's window of 5% of the period (55.5 ps), and hold repair
+covers the rest with the kit's delay cells (plan, Clocks and modes). The reset
+input took 2 hold buffers.
+
+Elsewhere hold buffers are few. The egress outputs took 29, the records from
+the engines into the match stations 38, the hops M1 to M2 and M2 to M3 took 25
+and 9, and the spine into the taps 12. P1 to P2 took one and P2 to the egress
+none, because the three clock gates share one delay line (release 1.0: 118 and
+175).
 
 Wire by layer
 -------------
@@ -269,76 +400,132 @@ Wire by layer
      - M7
      - Total
    * - chunk
-     - 3,990
-     - 20,452
-     - 11,593
-     - 25,583
-     - 6,802
-     - 14,663
-     - 216
-     - 79,309
+     - 3,442
+     - 15,610
+     - 13,410
+     - 25,239
+     - 8,171
+     - 16,153
+     - 450
+     - 79,032
    * - pass-through
-     - 2,881
-     - 17,909
-     - 1,296
-     - 25,608
-     - 376
-     - 14,084
-     - 23
-     - 59,296
+     - 2,709
+     - 18,271
+     - 3,836
+     - 29,341
+     - 1,313
+     - 18,015
+     - 120
+     - 70,895
    * - match
-     - 1,535
-     - 6,708
-     - 984
-     - 8,378
-     - 205
-     - 3,510
-     - 16
-     - 19,802
+     - 1,719
+     - 6,901
+     - 1,924
+     - 8,965
+     - 313
+     - 3,310
+     - 26
+     - 21,440
    * - credit
-     - 609
-     - 4,247
-     - 361
-     - 6,027
-     - 183
-     - 3,613
-     - 7
-     - 14,437
+     - 719
+     - 4,701
+     - 754
+     - 5,741
+     - 331
+     - 3,798
+     - 18
+     - 15,344
    * - reset
-     - 187
-     - 666
-     - 280
-     - 1,106
-     - 148
-     - 975
-     - 70
-     - 3,244
+     - 189
+     - 622
+     - 317
+     - 1,100
+     - 168
+     - 579
+     - 10
+     - 2,796
    * - all buses, each net once
-     - 7,770
-     - 34,021
-     - 13,628
-     - 44,326
-     - 7,306
-     - 23,149
-     - 283
-     - 122,713
+     - 7,237
+     - 32,554
+     - 17,540
+     - 46,941
+     - 9,133
+     - 26,236
+     - 509
+     - 132,913
 
-No bus net uses M1. The plan put the chunk bus on M6 and the narrower buses on
-M4. The router instead ran the spine segment of the chunk bus mostly on M4
-(22,094 um), with 15,796 um on M2 between the rails and 13,664 um on M6. The
-other buses also share M2, M4 and M6. M7 carries 283 um of bus wire, none of
-it over an engine.
+No bus net uses M1. The plan runs the long wires on M4 and M6 (plan, Cluster
+outline). The spine segment of the chunk bus, from the ingress to the taps,
+has 23,233 um on M4 and 15,784 um on M6, with 13,413 um on M2 between the
+rails, and the pass-through's first hop runs on the same nets. The taps' drops
+run on M3 and M5. The other buses also use M2, M4 and M6. M7 carries 509 um of
+bus wire, none of it over an engine.
+
+The buses' wire comes to 132,913 um (release 1.0: 122,713 um). The
+pass-through grew most (release 1.0: 59,296 um), and its hops from P1 to P2
+and from P2 to the egress now carry 5,311 and 6,821 um.
 
 Wires per cut
 ~~~~~~~~~~~~~
 
 The plan counted 298 long wires at the worst cut, between columns 0 and 1,
 and sized the spine at 24.03 um for 70% use of the derated M4 and M6 tracks.
-The first global route of the placed cluster counted 356 wires at the column 1
-centre, 247 of them on M4 and M6 against 656 derated tracks (run record
-*Cluster spine height from the first global route*). The congestion report of
-this route's placement counts 350 wires at the same cut, 252 of them on M4 and
-M6. The spine height stands.
+The congestion report of this route's placement
+(``build/cluster/6_cuts.rpt``) counts the nets whose routing guides cross
+each column centre and each channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut x (um)
+     - M2
+     - M4
+     - M6
+     - Wires
+   * - 46.98, column 0
+     - 74
+     - 122
+     - 71
+     - 267
+   * - 91.64, channel 0/1
+     - 101
+     - 126
+     - 82
+     - 309
+   * - 136.84, column 1
+     - 113
+     - 140
+     - 83
+     - 336
+   * - 181.50, channel 1/2
+     - 102
+     - 143
+     - 82
+     - 327
+   * - 226.69, column 2
+     - 104
+     - 140
+     - 88
+     - 332
+   * - 271.35, channel 2/3
+     - 96
+     - 127
+     - 81
+     - 304
+   * - 316.55, column 3
+     - 115
+     - 201
+     - 107
+     - 423
+   * - usable tracks at 25% derating
+     - 500
+     - 375
+     - 281
+     -
+
+The cuts west of column 3 carry 267 to 336 wires. The column 3 centre carries
+423, where P1, P2 and the egress meet the chunk bus, and 308 of them run on
+M4 and M6 against 656 derated tracks (47%). The spine height stands.
 
 Feedthroughs
 ------------
@@ -384,30 +571,31 @@ Worst setup paths
      - Segment
      - Path
    * - chunk
-     - 276.8
+     - 275.5
      - ingress to taps
-     - ``u_ingress.spine_data[72]`` to ``g_column[3].u_tap.chunk_data[72]``
+     - ``u_ingress.spine_tag[41]`` to the clock gate enable of tap 3
    * - pass-through
-     - 263.2
+     - 284.8
      - ingress to P1
-     - ``u_ingress.spine_tag[13]`` to ``u_pass1.out_bus[141]``
+     - ``u_ingress.spine_data[39]`` to ``u_pass1.out_bus[39]``
    * - match
-     - 126.5
-     - engines to stations
-     - ``match_valid`` of ``u_engine5`` to the head clock gate enable of M1
+     - 131.6
+     - match port ready to M3
+     - ``match_ready`` to ``g_column[3].u_match.tail_valid``
    * - credit
-     - 202.1
-     - forward west register to ``west_credit``
-     - ``u_credit_forward_west.lane_credit[17]`` to ``west_credit[19]``
+     - 343.4
+     - collectors to engine readies
+     - ``g_column[2].u_credit.lane_valid`` to ``credit_ready`` of
+       ``u_engine1``
    * - reset
-     - 172.6
-     - column registers to stations
-     - R1 of column 2 to the head clock gate enable of M2
+     - 305.2
+     - column registers to stations and engines
+     - R1 of column 1 to the head clock gate enable of M1
 
-The match bus holds the worst bus path, and the path from the ``match_ready``
-port to the head clock gate enable of M3 has the same slack. The cluster's
-worst setup path in the flow's final report (87.9 ps) is not on a bus. It runs
-from the static ``cluster_id`` input to the clock gate of tap 3.
+The match bus holds the worst bus path, from the ``match_ready`` port into
+M3. The cluster's worst setup path in the flow's final report of this
+route (``build/cluster/reports/final_func.log``, 120.5 ps) is not on a bus. It
+runs from the static ``cluster_id`` input to the clock gate of tap 3.
 
 Latencies
 ---------
@@ -415,8 +603,8 @@ Latencies
 Edge *t* samples the west port and edge *m* loads an engine's match output
 register. The limits are those of the interface specification (Latencies),
 and the counts are those of the testbench run ``+test=latency`` (run record
-*Latencies from the testbench*). The layout moved no register from one
-station to another, so the counts stand.
+*Latencies from the testbench*), which was not repeated for this route. Every
+station keeps its registers, so the counts stand.
 
 .. list-table::
    :header-rows: 1

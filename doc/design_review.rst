@@ -179,3 +179,23 @@ or the RTL.
        rules that the level was repaired to.
      - ``make handoff-sdc-check`` (12 rows equal to sign-off),
        ``make handoff-sdc-bad``, runs record Hand-off constraints
+   * - DR13
+     - The routed top of release 1.0 left its stations where the placer put
+       them: the ingress spread from 27.8 to 150.0 um, the match stations a
+       column east of their engines, P1, P2 and the egress within 21 um at
+       the east end, whose short hops took 118 and 175 hold buffers. The top
+       carried 1,652 hold buffers, 921 of them at the west port under the
+       0-ps minimum input budget, and 78 of the 177 pass-through pins and 14
+       of the 32 credit pins on another layer than their west partner.
+     - medium
+     - Release 1.2 fences every station where the plan puts it, mirrors the
+       east pins onto their west partners, puts gates that copy into each
+       other on one clock line, clocks the input port registers 40 ps ahead
+       of the mean inside sign-off's 5% window, restitches the top's chains
+       along its tree and lets hold repair use the kit's delay cells. The
+       input holds that the window leaves are repaired with one delay cell a
+       bit.
+     - floorplan check items ``stations`` and ``pin_pairs`` with their bad
+       cases in ``make floorplan-bad``, runs record Cluster stations at their
+       places, the release 1.2 run
+

@@ -40,11 +40,12 @@ on the M9 straps.
    * - ``east_*``, ``match_*``
      - east
      - M4, M6
-     - 160.0 to 178.9
+     - 159.3 to 179.7
 
-Each east pin lies within 3.5 um in y of the west pin with the same name and
-bit, but only 99 of the 177 pass-through pins and 18 of the 32 credit pins
-share their layer, so abutted clusters need a short jog on each port.
+Every ``east_*`` pin, ``east_credit`` included, stands at exactly the y, on
+the layer and in the width of the ``west_*`` pin with the same name and bit,
+so neighbouring clusters join with straight wires on one layer. The floorplan
+check holds all 209 pairs to this (item ``pin_pairs``).
 
 Clock
 -----
@@ -142,52 +143,59 @@ launches it. Each figure is the worst port of its row.
      - Fast, hold or earliest
    * - ``west_valid``, ``west_data``, ``west_tag``
      - in
-     - 147.7
-     - 321.3
-     - 100.4
-     - 181.7
+     - 179.2
+     - 341.3
+     - 120.3
+     - 198.5
    * - ``east_credit``
      - in
-     - 55.7
-     - 340.0
-     - 57.3
-     - 189.2
+     - 203.1
+     - 351.8
+     - 127.8
+     - 204.2
    * - ``match_ready``
      - in
-     - 84.7
-     - 324.1
-     - 68.5
-     - 191.0
+     - 93.5
+     - 300.9
+     - 77.7
+     - 182.6
    * - ``rst_n``
      - in
-     - 178.3
-     - 300.5
-     - 110.3
-     - 172.4
+     - 202.1
+     - 320.1
+     - 131.9
+     - 189.4
    * - ``east_valid``, ``east_data``, ``east_tag``
      - out
-     - 713.6
-     - 545.5
-     - 362.4
-     - 286.9
+     - 714.1
+     - 551.5
+     - 366.4
+     - 292.7
    * - ``west_credit``
      - out
-     - 840.6
-     - 614.2
-     - 424.1
-     - 325.7
+     - 685.0
+     - 564.7
+     - 351.1
+     - 295.0
    * - ``match_valid``, ``match_data``
      - out
-     - 700.6
-     - 561.7
-     - 359.1
-     - 295.2
+     - 730.1
+     - 584.1
+     - 375.2
+     - 307.6
+
+The figures come from the flat sessions of the view check in ``make handoff``
+(both levels' hand-off netlists and SPEF files, the functional constraints'
+derates, driver and loads, every port at 0 ps from ``clk``), on the cluster
+route of the flow of release 1.2. An input's setup figure is the time after
+the edge by which its data must arrive, so a positive figure lets data arrive
+after the edge that captures it.
 
 Between two neighbours with the same clock arrival at ``clk``, the pass-through
-leaves 1111 - 35 - 713.6 + 147.7 = 510.1 ps at the slow corner for the wire and
-for clock skew, and 286.9 - 181.7 - 8 = 97.2 ps of hold margin at the fast
-corner. The credits leave 291.1 ps and 128.5 ps. The ``clk`` pins of adjacent
-clusters must therefore arrive within 97 ps of each other, plus the wire delay
+leaves 1111 - 35 - 714.1 + 179.2 = 541.1 ps at the slow corner for the wire and
+for clock skew, and 292.7 - 198.5 - 8 = 86.2 ps of hold margin at the fast
+corner. The credits leave 594.1 ps and 82.8 ps. The ``clk`` pins of adjacent
+clusters must therefore arrive within 82 ps of each other, plus the wire delay
 between their ports. The packet buffer and the aggregator see the same times at
 cluster 0's west ports and at every cluster's match port.
 

@@ -429,10 +429,10 @@ lose hold to the derates below the point where the launch and capture clocks
 part, so the three clock gates share one delay line, and only the gates and
 their own trees lie below the branch point.
 
-The hops below were measured on the routed cluster of the run record Cluster
-stations at their places (``make bus-plan``). A length is the distance
-between the stations' mean x, and the slack is that of the hop's worst setup
-path at the slow corner.
+The hops below were measured with ``make bus-plan`` on the cluster route of
+commit 31653d0 (the flow of release 1.2). A length is the distance between the
+stations' mean x, and the slack is that of the hop's worst setup path at the
+slow corner.
 
 .. list-table:: Hops
    :header-rows: 1
@@ -446,68 +446,68 @@ path at the slow corner.
    * - west port to ingress
      - 12
      - 0
-     - 622
-     - 346.3
+     - 272
+     - 327.8
    * - ingress to taps (column 3)
      - 300
-     - 1,047
-     - 0
-     - 246.8
+     - 1,054
+     - 12
+     - 275.5
    * - ingress to P1
      - 279
-     - 1,058, nearly all shared with the taps
+     - 1,061, nearly all shared with the taps
      - 0
-     - 215.8
+     - 284.8
    * - P1 to P2
      - 26
-     - 11
-     - 6
-     - 631.9
+     - 7
+     - 1
+     - 637.1
    * - P2 to egress
      - 36
-     - 12
+     - 15
      - 0
-     - 649.0
+     - 647.8
    * - egress to east port
      - 10
      - 0
-     - 141
-     - 350.1
+     - 29
+     - 348.1
    * - engines to match stations
      - about 10
      - 33
-     - 104
-     - 340.1
+     - 38
+     - 299.0
    * - M\ *j* to M\ *j*\+1
-     - 90
-     - 116 to 126
-     - 0 to 45
-     - 235.3
+     - 90 to 91
+     - 111 to 134
+     - 0 to 25
+     - 225.2
    * - M3 to match port
      - 15
      - 0
-     - 46
-     - 229.0
+     - 55
+     - 228.0
    * - collector *j* to collector *j*-1
-     - 90
-     - 11 to 14
-     - 0 to 2
-     - 495.7
+     - 89 to 90
+     - 12 to 16
+     - 0 to 3
+     - 499.3
    * - east port to credit forward east
      - 32
      - 0
-     - 135
-     - 301.1
+     - 43
+     - 351.5
    * - credit forward east to middle
      - 150
-     - 92
+     - 101
      - 0
-     - 609.2
+     - 595.0
    * - credit forward middle to west
      - 164
-     - 78
+     - 84
      - 0
-     - 557.8
+     - 546.0
 
 The repair puts a repeater about every 45 um on the spine, so a 90-um column
 hop takes two a bit, one of which parts the scan load from the long wire.

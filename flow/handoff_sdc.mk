@@ -65,7 +65,8 @@ HANDOFF_SDC_TABLE = tclsh flow/common/handoff_sdc_table.tcl
 # Arguments: level, mode, corner, the constraints' kind (handoff or signoff), SDC, result file.
 define handoff_sdc_session
 	@mkdir -p $(dir $(6))
-	$(call handoff_sdc_env,$(1),$(3)) KIND=$(4) SDC=$(5) RESULT=$(6) \
+	@echo "timing $(1) $(2) $(3) with the $(4) SDC $(5)"
+	@$(call handoff_sdc_env,$(1),$(3)) KIND=$(4) SDC=$(5) RESULT=$(6) \
 	  $(HANDOFF_STA_CMD) flow/common/check_handoff_sdc.tcl > $(basename $(6)).log 2>&1 \
 	  || { grep -m 1 -E '^(Error|\[ERROR)' $(basename $(6)).log || echo "session stopped"; } \
 	  | sed 's/^/error /' > $(6)

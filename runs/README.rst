@@ -212,3 +212,12 @@ SRAMs rest on their typical-only view and are estimates.
      -
      -
      - 12 rows within 0.000 ps
+   * - cluster stations fenced, east pins mirrored, port registers clocked
+       early, delay cells for hold; on release 1.1's views (``cluster_stations_1``)
+     - routed; sign-off timing group and flat timing
+     - +104.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 7,953 top cells (8,855), 479 hold cells (1,652)

@@ -303,8 +303,47 @@ where sign-off allows 55.5 ps. Before repair its worst input hold went from
 The sign-off command's timing group on run 12 (``--only timing``) passed with
 setup +79.4 ps, hold +12.1 ps at the fast corner, and the ingress 36.6 ps from
 the mean in the port skew item (0 of 510 port registers over). These runs
-still used release 1.0's engine views; the release run of 1.2 builds the
-cluster on release 1.1's.
+still used release 1.0's engine views.
+
+On release 1.1's views
+----------------------
+
+The flow of run 12, merged with release 1.1 (commit 31653d0), built the
+cluster again on release 1.1's engine views, whose register insertion is
+1.4 ps lower. The engine's own flow reran its tree repair and routing stages,
+whose scripts changed, and gave the same ``final.def`` byte for byte. On the
+cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 views, this flow
+   * - Top placed cells
+     - 8,855
+     - 7,953
+   * - Hold cells in the top (delay cells among them)
+     - 1,652 (0)
+     - 479 (471)
+   * - Repair buffers (``rebuffer`` and ``load_slew``)
+     - 1,651
+     - 1,917
+   * - Hold cells on the buses: chunk, pass, match, credit, reset
+     - 926, 293, 82, 1, 6
+     - 284, 30, 93, 46, 16
+   * - Sign-off timing group: setup, hold (fast), port skew (slow)
+     - +81.8, +15.1, 14.4 ps
+     - +104.4, +9.3, 25.0 ps
+   * - Flat timing: setup (slow), hold (fast)
+     - +62.5, +13.2 ps
+     - +83.8, +9.9 ps
+
+The hold figures fell by 5.8 ps in the cluster's sign-off and by 3.3 ps in
+flat timing, and stay positive at every corner. The sign-off timing group ran
+with ``--only timing`` on this route (``build/so_c12``), and flat timing with
+the engine of release 1.1 and that run's netlist and parasitics. The full
+sign-off of both levels is in the release run of 1.2.
 
 Checks
 ------
