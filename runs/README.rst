@@ -221,3 +221,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - 7,953 top cells (8,855), 479 hold cells (1,652)
+   * - release 1.1, make signoff, --release and make handoff on a7f397d (``release_2``)
+     - sign-off, PASS at both levels, release bars
+     - +29.0 / +87.9
+     - 0
+     - +13.1 / +15.5
+     - 0
+     - 0
+     - flat +69.1 / +4.9 ps; views 0.49 to 6.14 ps pessimistic

@@ -117,6 +117,355 @@ The check failed on each view before the guard (``VIEW FAIL dfa_engine_slow
 unguarded: 238 faults``, ``VIEW FAIL dfa_cluster_slow unguarded: 480 faults``,
 and likewise at the other corners), and on every release 1.0 view.
 
+Pessimism by port group
+-----------------------
+
+The release run of 1.1 (run record Release 1.1) built the views again from a
+clean clone and gave the same figures. The tables below are from its view
+checks (``build/engine/views/ports/check_CORNER.txt`` and
+``build/handoff/scratch/ports/check_CORNER.txt``). Each cell gives the least
+and the most pessimism over the group's ports, in ps: how much lower a port's
+slack is through the view than in the level's own timing. No figure is below
+0.49 ps.
+
+.. list-table:: Pessimism of ``dfa_engine_CORNER.lib`` by port group (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Slow
+     - Typical
+     - Fast
+   * - ``chunk_context``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.8
+   * - ``chunk_context``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_data``
+     - input hold
+     - 1.7 to 2.0
+     - 1.7 to 2.0
+     - 1.6 to 1.9
+   * - ``chunk_data``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_first``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``chunk_first``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_flow``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.8
+   * - ``chunk_flow``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_last``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.8
+   * - ``chunk_last``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_offset``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.8
+   * - ``chunk_offset``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_valid``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``chunk_valid``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``chunk_write``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``chunk_write``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``credit_context``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``credit_context``
+     - output setup
+     - 2.2
+     - 2.1
+     - 2.0
+   * - ``credit_ready``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``credit_ready``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``credit_valid``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``credit_valid``
+     - output setup
+     - 2.1
+     - 2.1
+     - 1.9
+   * - ``match_data``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_data``
+     - output setup
+     - 2.2 to 2.4
+     - 2.1 to 2.4
+     - 2.0 to 2.1
+   * - ``match_ready``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``match_ready``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_valid``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_valid``
+     - output setup
+     - 2.3
+     - 2.1
+     - 1.9
+   * - ``rst_n``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.9
+   * - ``rst_n``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``scan_in``
+     - input hold
+     - 2.0
+     - 2.0
+     - 1.8
+   * - ``scan_in``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``scan_out``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``scan_out``
+     - output setup
+     - 2.0
+     - 2.2
+     - 1.9
+
+.. list-table:: Pessimism of ``dfa_cluster_CORNER.lib`` by port group (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - Slow
+     - Typical
+     - Fast
+   * - ``cluster_id``
+     - input hold
+     - 1.4
+     - 1.4
+     - 1.4
+   * - ``cluster_id``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``east_credit``
+     - input hold
+     - 0.5 to 0.6
+     - 0.5 to 0.6
+     - 0.5 to 0.6
+   * - ``east_credit``
+     - input setup
+     - 0.5 to 6.1
+     - 0.5 to 5.7
+     - 0.5 to 4.2
+   * - ``east_data``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``east_data``
+     - output setup
+     - 1.9
+     - 1.7 to 1.8
+     - 1.4
+   * - ``east_tag``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``east_tag``
+     - output setup
+     - 1.9 to 1.9
+     - 1.7 to 1.8
+     - 1.4 to 1.5
+   * - ``east_valid``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``east_valid``
+     - output setup
+     - 1.9
+     - 1.7
+     - 1.5
+   * - ``match_data``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_data``
+     - output setup
+     - 1.8 to 1.9
+     - 1.6 to 1.7
+     - 1.4
+   * - ``match_ready``
+     - input hold
+     - 1.5
+     - 1.4
+     - 1.2
+   * - ``match_ready``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_valid``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``match_valid``
+     - output setup
+     - 1.9
+     - 1.8
+     - 1.4
+   * - ``rst_n``
+     - input hold
+     - 1.5
+     - 1.5
+     - 1.4
+   * - ``rst_n``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``scan_in``
+     - input hold
+     - 0.5 to 1.5
+     - 0.5 to 1.5
+     - 0.5 to 1.4
+   * - ``scan_in``
+     - input setup
+     - 0.5 to 3.4
+     - 0.5 to 3.3
+     - 0.5 to 3.0
+   * - ``scan_out``
+     - output hold
+     - 0.5 to 0.8
+     - 0.6 to 1.1
+     - 0.9 to 1.2
+   * - ``scan_out``
+     - output setup
+     - 2.7 to 3.3
+     - 2.1 to 2.8
+     - 1.4 to 1.8
+   * - ``west_credit``
+     - output hold
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``west_credit``
+     - output setup
+     - 1.7 to 2.1
+     - 1.9 to 2.0
+     - 1.5 to 1.7
+   * - ``west_data``
+     - input hold
+     - 1.5
+     - 1.5
+     - 1.4
+   * - ``west_data``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+   * - ``west_tag``
+     - input hold
+     - 0.5 to 1.5
+     - 0.5 to 1.5
+     - 0.5 to 1.4
+   * - ``west_tag``
+     - input setup
+     - 0.5 to 0.6
+     - 0.5 to 0.6
+     - 0.5
+   * - ``west_valid``
+     - input hold
+     - 1.5
+     - 1.5
+     - 1.4
+   * - ``west_valid``
+     - input setup
+     - 0.5
+     - 0.5
+     - 0.5
+
 Effect on the cluster
 ---------------------
 
