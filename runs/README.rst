@@ -229,3 +229,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - flat +69.1 / +4.9 ps; views 0.49 to 6.14 ps pessimistic
+   * - release 1.2, make signoff, --release and make handoff on 728b0f2 (``release_3``)
+     - sign-off, PASS at both levels, release bars
+     - +29.0 / +104.4
+     - 0
+     - +13.1 / +9.3
+     - 0
+     - 0
+     - flat +83.8 / +9.9 ps; 7,953 top cells, 479 hold cells

@@ -404,3 +404,90 @@ The engine flow, the full sign-off, the early constraint check, flat timing,
 the reset simulation and the latency count were not run, and the sign-off
 checks ran on run 4 only. doc/bus_plan.rst, the README and the table of runs
 still give the release's figures.
+
+Before and after, release 1.1 against release 1.2
+-------------------------------------------------
+
+Both columns are clean release runs: release 1.1 (commit a7f397d, the stations
+free) and release 1.2 (commit 728b0f2, this flow), on the same engine and the
+same engine views. Slack is the cluster's sign-off and flat timing of both
+levels (``make verify``), in ps, both modes at the slow and the fast corner.
+Buffers by bus are ``make bus-plan`` on each run's ``final.odb``, which counts
+each buffer on a bus's nets; the totals are counted over the whole top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Top placed cells
+     - 8,815
+     - 7,953
+   * - Hold cells in the top (delay cells among them)
+     - 1,586 (0)
+     - 479 (471)
+   * - Hold cells on the buses: chunk, pass, match, credit, reset
+     - 973, 177, 18, 2, 13
+     - 284, 30, 93, 46, 16
+   * - Repair buffers in the top
+     - 1,667
+     - 1,917
+   * - Repair buffers on the buses: chunk, pass, match, credit, reset
+     - 989, 1,023, 154, 219, 42
+     - 1,055, 1,083, 371, 225, 33
+   * - Top cell area
+     - 1,260.46 um2
+     - 1,185.78 um2
+   * - Power on the workload, top and cluster
+     - 4.42 and 173.59 mW
+     - 4.31 and 173.48 mW
+   * - Cluster ``func`` setup, slow and fast
+     - +87.9, +320.2
+     - +104.4, +334.8
+   * - Cluster ``func`` hold, slow and fast
+     - +48.2, +15.5
+     - +24.4, +9.3
+   * - Cluster ``scan_shift`` setup, slow and fast
+     - +5,421.9, +5,660.7
+     - +5,438.4, +5,675.7
+   * - Cluster ``scan_shift`` hold, slow and fast
+     - +48.2, +15.5
+     - +24.4, +9.3
+   * - Flat ``func`` setup and hold, slow
+     - +69.1, +42.7
+     - +83.8, +41.1
+   * - Flat ``func`` setup and hold, fast
+     - +299.9, +4.9
+     - +312.2, +9.9
+   * - Flat ``scan_shift`` setup and hold, slow
+     - +5,403.1, +42.7
+     - +5,417.8, +41.1
+   * - Flat ``scan_shift`` setup and hold, fast
+     - +5,640.2, +4.9
+     - +5,652.9, +9.9
+   * - Static IR drop of the top
+     - 1.38%
+     - 1.38%
+   * - Routed signal wire of the cluster
+     - 141,804 um
+     - 152,060 um
+   * - Latencies: west to east, west to store, engine to match port
+     - 4, 3, 5 to 2
+     - 4, 3, 5 to 2
+
+The top lost 862 placed cells, 74.7 um2 of cell area and 0.11 mW. Hold cells
+fell by 1,107, and repair buffers rose by 250 on the longer hops that the
+stations now span, with 10,256 um more wire. The cluster's hold slack fell
+from +15.5 to +9.3 ps at the fast corner, since the west port's registers now
+take one delay cell a bit and end near the repair's margin, while flat hold
+rose from +4.9 to +9.9 ps with the egress aimed at the mean. Setup rose at both
+levels of timing. Both levels kept SIGNOFF PASS, and the latencies did not
+change.
+
+In release 1.2 the west port's line landed 19.2 ps after its aim, 40 ps
+ahead of the top registers' mean: a stage of the line is about 25 ps, and the
+tree script's three rounds of stage changes ended there. Its registers stand
+about 21 ps ahead of the mean, and the port skew item reads 25.0 ps, on the
+east credit register. More rounds or a finer stage would move the ingress
+closer to its aim; neither was tried.

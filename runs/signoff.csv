@@ -5,18 +5,18 @@ cluster,bench_cycles,4160
 cluster,bench_latency_west_to_east,4
 cluster,bench_long_rows_gbps,49.055
 cluster,bench_throughput_gbps,57.606
-cluster,cell_area_um2,1260.46
+cluster,cell_area_um2,1185.78
 cluster,core_area_um2,8735.58
 cluster,die_area_um2,123378
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,0.015533
+cluster,hold_slack_ns,0.009312
 cluster,period_ns,1.111
-cluster,power_mw,173.593
-cluster,setup_slack_ns,0.087942
+cluster,power_mw,173.482
+cluster,setup_slack_ns,0.10443
 cluster,synth_cells,4890
 cluster,timed_endpoints,11532
-cluster,wire_length_um,141804
+cluster,wire_length_um,152060
 engine,bench_accept_all_cluster_gbps,7.201
 engine,bench_accept_all_engine_gbps,7.201
 engine,bench_cycles,4160
