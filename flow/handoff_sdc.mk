@@ -54,7 +54,7 @@ $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach cor
 
 # CHECK
 # Each level, mode and corner is timed twice from the hand-off files alone, once with the
-# hand-off SDC and once with the sign-off SDC, whose helper resolves the reference in the
+# hand-off SDC and once with the sign-off SDC, whose SDC procedures resolve the reference in the
 # same session. Worst setup and hold must agree within 0.05 ps. A session that fails
 # records its error, so that the table shows it and the check fails.
 HANDOFF_SDC_CHECK := $(CHECK_DIR)/handoff_sdc
@@ -92,9 +92,9 @@ handoff-sdc-check: $(foreach row,$(HANDOFF_SDC_ROWS),$(HANDOFF_SDC_CHECK)/$(row)
 
 # BAD INPUT
 # The check once more, with the engine's slow functional row timed from a hand-off SDC that
-# still sources the sign-off helper. The target fails if the check passes it.
+# still sources the sign-off SDC procedures. The target fails if the check passes it.
 HANDOFF_SDC_BAD := $(HANDOFF_SDC_CHECK)/bad
-HANDOFF_SDC_BAD_CASE := tests/cases/engine_func_slow_helper.sdc
+HANDOFF_SDC_BAD_CASE := tests/cases/engine_func_slow_sourced.sdc
 
 handoff-sdc-bad: $(HANDOFF_SDC_CHECK)/engine_func_slow_signoff.txt
 	@mkdir -p $(HANDOFF_SDC_BAD)

@@ -31,7 +31,7 @@ Check
 ``make handoff-sdc-check`` times every row twice from the hand-off files alone,
 once with the hand-off SDC and once with the sign-off SDC, and fails on any
 difference over 0.05 ps, on any session that stops, and on an SDC that sources
-a file, names an absolute path or calls the helper. On the engine of release 1.0
+a file, names an absolute path or calls the SDC procedures. On the engine of release 1.0
 and the cluster built again on its new views (commit 4cdf451) it printed::
 
    level    mode        corner    setup signoff  setup handoff     diff   hold signoff   hold handoff     diff
@@ -57,7 +57,7 @@ by 0.11 to 0.69 ps of setup. That SPEF is gone (run record Timing views without
 optimism).
 
 ``make handoff-sdc-bad`` times the engine's slow functional row from
-tests/cases/engine_func_slow_helper.sdc, which still sources an outside file.
+tests/cases/engine_func_slow_sourced.sdc, which still sources an outside file.
 The check refused it::
 
    MISS engine_func_slow handoff session: ... does not stand alone: line 4 calls source, line 4 names a .sdc file

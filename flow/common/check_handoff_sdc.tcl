@@ -47,7 +47,7 @@ link_design $::env(DESIGN)
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
-# Only the sign-off constraints need the tree flag, for their helper. The session then
+# Only the sign-off constraints need the tree flag, for their SDC procedures. The session then
 # propagates every clock and times on-chip variation, as sign-off does, and reads the
 # parasitics again because an arrival asked for inside the SDC freezes each net's model.
 if {$::env(KIND) eq "signoff"} {

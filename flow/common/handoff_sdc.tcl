@@ -171,7 +171,7 @@ foreach limit [lsort -real [dict keys $port_limits]] {
 }
 
 # HAND-OFF CONSTRAINTS
-# The sign-off text with the helper's source line and arrival call replaced by the pin.
+# The sign-off text with the source line of the SDC procedures and the arrival call replaced by the pin.
 set channel [open $signoff_sdc r]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
@@ -203,7 +203,7 @@ foreach line $lines {
   lappend out $line
 }
 if {$sources != 1 || $calls != 1} {
-  error "$signoff_sdc sources the helper $sources times and calls at_mean_arrival $calls times, not once each"
+  error "$signoff_sdc sources the SDC procedures $sources times and calls at_mean_arrival $calls times, not once each"
 }
 lappend out {*}$rules
 
