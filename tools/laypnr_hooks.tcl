@@ -10,8 +10,19 @@
 # first one (STA-1556); the stages report both corners themselves.
 # The technology LEF gives M5 and Pad density limits, which the detailed router
 # does not enforce (DRT-9890). Metal density is left to the layout decks.
+# The timer names the spare flip-flops' tied clock pins at every report (STA-9762, a
+# spare listed first); the flow checks every other register's clock itself.
 proc stage_checks {args} {
-  check_run -allow {STA-1122:XOR2x STA-1122:XNOR2x STA-1556 DRT-9890:DENSITY} $args
+  set ::stage_check_names $args
+  check_run -allow {STA-1122:XOR2x STA-1122:XNOR2x STA-1556 DRT-9890:DENSITY STA-9762:spare_g} $args
+}
+
+# A check of the flow's own takes the place of the router's check of the same name.
+# The spare flip-flops keep their clock pins tied until an ECO connects them, so the
+# router leaves its clocked and timed checks undecided once they are placed; the flow
+# then checks every other register's clock and every endpoint itself.
+proc stage_note {check state text} {
+  check_run -note [list $check $state $text]
 }
 
 # Constraint-reading warnings that the flow lets pass: with the fast corner loaded, reading the
