@@ -29,14 +29,14 @@ floorplan-engine: $(BUILD)/engine/9_place.odb
 	  CHECK_DEF=$(ENGINE_DIR)/9_place.def CHECK_START_DEF=$(ENGINE_DIR)/1_floorplan.def \
 	  $(PNR_CMD) flow/check_floorplan.tcl > $(ENGINE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|CHAIN|Error)' $(ENGINE_DIR)/logs/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL|floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log
+	grep -E '^(PASS|FAIL|SPARE|UTILIZATION|floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log
 
 floorplan-cluster: $(BUILD)/cluster/5_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS) $(CLUSTER_ENGINE_LEF)" CHECK_LEVEL=cluster \
 	  CHECK_DEF=$(CLUSTER_DIR)/5_place.def CHECK_START_DEF=$(CLUSTER_DIR)/1_floorplan.def \
 	  $(PNR_CMD) flow/check_floorplan.tcl > $(CLUSTER_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|CHAIN|Error)' $(CLUSTER_DIR)/logs/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL|floorplan)' $(CLUSTER_DIR)/logs/check_floorplan.log
+	grep -E '^(PASS|FAIL|SPARE|UTILIZATION|floorplan)' $(CLUSTER_DIR)/logs/check_floorplan.log
 
 # BAD FLOORPLANS
 # The floorplan check once more on edited copies of each level's DEFs, one for each target.
@@ -90,6 +90,21 @@ floorplan-bad: $(BUILD)/engine/9_place.def $(BUILD)/engine/1_floorplan.def $(BUI
 	$(call floorplan_bad,cluster,cluster_column_overlap,channels,placed)
 	$(call floorplan_bad,cluster,cluster_pin_pair,pin_pairs,placed)
 	$(call floorplan_bad,cluster,cluster_station_moved,stations,placed)
+	$(call floorplan_bad,engine,engine_spare_group,spare_groups,placed)
+	$(call floorplan_bad,cluster,cluster_spare_group,spare_groups,placed)
+
+# SPARES ON THE ROUTED LEVELS
+# The floorplan check's spare item once more on each level's final DEF.
+.PHONY: spares-routed
+spares-routed: $(BUILD)/engine/final.odb $(BUILD)/cluster/final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS)" CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_DIR)/final.def \
+	  $(PNR_CMD) flow/check_spares.tcl > $(ENGINE_DIR)/logs/check_spares.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|Error)' $(ENGINE_DIR)/logs/check_spares.log; exit 1; }
+	grep -E '^(PASS|FAIL|SPARE|UTILIZATION)' $(ENGINE_DIR)/logs/check_spares.log
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS) $(CLUSTER_ENGINE_LEF)" CHECK_LEVEL=cluster \
+	  CHECK_DEF=$(CLUSTER_DIR)/final.def $(PNR_CMD) flow/check_spares.tcl > $(CLUSTER_DIR)/logs/check_spares.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|Error)' $(CLUSTER_DIR)/logs/check_spares.log; exit 1; }
+	grep -E '^(PASS|FAIL|SPARE|UTILIZATION)' $(CLUSTER_DIR)/logs/check_spares.log
 
 # SIGN-OFF OF BOTH LEVELS
 # Every level from its sources to GDS, the sign-off command on the engine and then on the
@@ -103,6 +118,7 @@ signoff:
 	signoff run signoff/engine.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/engine
 	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cluster
 	$(MAKE) verify
+	$(MAKE) spares-routed
 
 # README PICTURE
 # A small picture of the routed cluster, committed with the README.

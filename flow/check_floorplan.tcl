@@ -414,12 +414,18 @@ proc chain_end {net} {
 
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match spare_g* [$inst getName]]} {
+    if {[string match SDFH* $name]} { incr spare_flops }
+    continue
+  }
   if {[string match SDFH* $name]} { incr scan_flops }
   if {[string match DFF* $name]} { incr plain_flops }
 }
-target scan_flops [expr {$plain_flops == 0}] "$scan_flops scan flops, $plain_flops without scan"
+target scan_flops [expr {$plain_flops == 0}] \
+  "$scan_flops scan flops, $plain_flops without scan, $spare_flops spare flops left out"
 
 set chained 0
 set chains 0
@@ -460,6 +466,8 @@ if {$level eq "cluster"} {
 set want_chains [expr {$level eq "engine" ? 1 : 8}]
 target scan_chains [expr {$chains == $want_chains && $chained == $scan_flops && ![llength $broken]}] \
   "$chains chains (want $want_chains), $chained of $scan_flops scan flops on a chain $broken"
+
+source [file dirname [info script]]/check_spares.tcl
 
 puts "floorplan targets: $misses missed"
 if {$misses} {

@@ -73,7 +73,7 @@ CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=f
   EDGE_MARGIN=$(CLUSTER_EDGE_MARGIN) COLUMN_CHANNEL=$(CLUSTER_COLUMN_CHANNEL) \
   SPINE_HEIGHT=$(CLUSTER_SPINE_HEIGHT) PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) BRANCH_WINDOW=$(CLUSTER_BRANCH_WINDOW) \
   EARLY_PORT_REGISTERS=$(CLUSTER_EARLY_PORT_REGISTERS) LATE_PORT_REGISTERS=$(CLUSTER_LATE_PORT_REGISTERS)
-CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl flow/cluster/stations.tcl $(CLUSTER_FUNC_SDC)) \
+CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl flow/cluster/stations.tcl flow/common/spares.tcl $(CLUSTER_FUNC_SDC)) \
   $(call engine_view,$(CLUSTER_ENGINE_LEF))
 
 # cluster_stage: stage name, previous stage or netlist, script, further inputs

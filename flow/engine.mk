@@ -35,7 +35,7 @@ $(ENGINE_SYNTH_DIR)/netlist.v: $(call stamp,$(ENGINE_RTL) $(ENGINE_FUNC_SDC) too
 ENGINE_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow DESIGN=dfa_engine \
   CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" \
   SDC=$(ENGINE_FUNC_SDC) RESULTS=$(ENGINE_DIR)
-ENGINE_COMMON = $(call stamp,flow/common/open.tcl flow/common/save.tcl $(ENGINE_FUNC_SDC))
+ENGINE_COMMON = $(call stamp,flow/common/open.tcl flow/common/save.tcl flow/common/spares.tcl $(ENGINE_FUNC_SDC))
 
 # engine_stage: stage name, previous database, script, further inputs, further settings
 define engine_stage

@@ -474,3 +474,5 @@ foreach arc $through_arcs {
     line "  $arc"
 }
 close $report
+
+note_spare_clock_checks [ord::get_db_block]

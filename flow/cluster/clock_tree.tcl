@@ -87,7 +87,7 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
     set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
     set x [median [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]]
     set y [median [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]]

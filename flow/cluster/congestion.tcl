@@ -112,3 +112,5 @@ puts -nonewline $png [chunk IEND ""]
 close $png
 set peak [tcl::mathfunc::max {*}$demand]
 puts [format "congestion map: peak bin %.0f%% of derated M2, M4 and M6 tracks" [expr {100 * $peak / $capacity}]]
+
+note_spare_clock_checks [ord::get_db_block]

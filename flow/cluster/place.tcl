@@ -2,6 +2,10 @@ source $::env(FLOW_DIR)/cluster/setup.tcl
 stage_checks placement power_grid clocked timed
 load_stage 4_global_place
 set_layout_rules
+
+# SPARE CELLS
+# The groups stand along the spine, whose middle rows the fences leave free.
+insert_spares $block [spine_box]
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
@@ -10,6 +14,7 @@ buffer_ports -inputs -outputs
 repair_design
 release_fences
 detailed_placement
+lock_spares $block
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -37,6 +37,7 @@ proc load_stage {name} {
 }
 
 proc save_stage {name} {
+    note_spare_clock_checks $::block
     write_db $::out/$name.odb
     write_def $::out/$name.def
 }
@@ -63,8 +64,9 @@ proc read_constraints {} {
 }
 
 proc check_constraints {} {
+    check_clocked_registers
     tee -variable text {
-        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
             -multiple_clock -loops -generated_clocks
     }
     if {[string trim $text] ne ""} {
@@ -164,6 +166,7 @@ proc place_spine_pins {} {
 # the cell they serve. They are taken out again before legalizing, so that each fence holds only
 # its station's registers and gates, and the buffers go to the free rows beside it.
 source $::env(FLOW_DIR)/cluster/stations.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 
 proc release_fences {} {
     set block [ord::get_db_block]

@@ -14,3 +14,5 @@ report_worst_slack -min -digits 1
 
 # TIMING VIEW
 write_timing_model -library_name dfa_cluster_$corner $::env(VIEW_LIB)
+
+note_spare_clock_checks [ord::get_db_block]

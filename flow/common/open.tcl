@@ -7,7 +7,9 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 } else {
   proc stage_checks {args} {}
+  proc stage_note {args} {}
 }
+source $::env(FLOW_DIR)/common/spares.tcl
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef

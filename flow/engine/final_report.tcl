@@ -26,3 +26,5 @@ report_tns -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_${mode}_electrical.rpt
 report_design_area
+
+note_spare_clock_checks $block

@@ -7,10 +7,14 @@ file mkdir $reports
 # The chains changed the scan wiring, so placement starts again from the first one.
 global_placement -timing_driven -incremental -density 0.65
 
+# SPARE CELLS
+insert_spares $block [$block getCoreArea]
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 detailed_placement
+lock_spares $block
 optimize_mirroring
 
 # TIMING REPAIR
@@ -21,7 +25,9 @@ estimate_parasitics -placement
 
 # CHECKS
 check_placement -verbose
-if {![check_setup -verbose]} {
+check_clocked_registers
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -no_output_delay \
+  -loops -generated_clocks]} {
   error "check_setup found unconstrained or unclocked logic"
 }
 set supply_check_options {}

@@ -29,7 +29,9 @@ if {[info exists ::env(VIEW_LIB)]} {
   # and late arrival.
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} continue
+    set instance [get_property $pin instance]
+    if {![regexp {^(SDF|DFF)} [get_property $instance ref_name]]} continue
+    if {[string match spare_g* [get_full_name $instance]]} continue
     lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   }
   if {[llength $arrivals] < 1000} {
@@ -42,3 +44,5 @@ if {[info exists ::env(VIEW_LIB)]} {
   close $file
   puts [format "register insertion %.1f ps over %d registers" $mean [llength $arrivals]]
 }
+
+note_spare_clock_checks $block

@@ -376,6 +376,27 @@ def cluster_scan_chains(design):
     print(f"{flop}: SI from {source}, skipping {skipped}")
 
 
+def spare_group_missing(design):
+    # Every cell and tie of spare group 3 is taken out, with its tie nets.
+    components_match, components = design.section("COMPONENTS")
+    kept = [c for c in components if not name_of(c).startswith("spare_g3_")]
+    removed = len(components) - len(kept)
+    if removed == 0:
+        sys.exit("no spare group 3")
+    design.replace_section("COMPONENTS", kept)
+    _, nets = design.section("NETS")
+    design.replace_section("NETS", [n for n in nets if not name_of(n).startswith("spare_g3_")])
+    print(f"spare group 3: {removed} cells removed")
+
+
+def engine_spare_group(design):
+    spare_group_missing(design)
+
+
+def cluster_spare_group(design):
+    spare_group_missing(design)
+
+
 CASES = {
     "engine_start_utilization": engine_start_utilization,
     "engine_aspect": engine_aspect,
@@ -400,6 +421,8 @@ CASES = {
     "cluster_engine_count": cluster_engine_count,
     "cluster_engine_chains": cluster_engine_chains,
     "cluster_scan_chains": cluster_scan_chains,
+    "engine_spare_group": engine_spare_group,
+    "cluster_spare_group": cluster_spare_group,
 }
 
 
