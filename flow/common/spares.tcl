@@ -90,7 +90,8 @@ proc insert_spares {block area} {
     for {set index 0} {$index < $::spare_ties} {incr index} {
       set name spare_g${group}_tie_$index
       set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_cell] $name]
-      set net [odb::dbNet_create $block $name]
+      # The net is named apart from its tie cell: SPEF's name map would join the two.
+      set net [odb::dbNet_create $block ${name}_net]
       foreach iterm [$tie getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
       }
