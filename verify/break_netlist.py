@@ -53,7 +53,7 @@ def main():
         links = netlist.Connectivity(module)
         driver = None
         for inst in module.instances:
-            if netlist.SCAN_CELL.match(inst.cell):
+            if netlist.SCAN_CELL.match(inst.cell) and "QN" in inst.pins:
                 for kind, item, _ in functional_reach(links, inst.pins["QN"][0]):
                     if item == args.no_reset:
                         driver = inst

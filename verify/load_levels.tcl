@@ -37,6 +37,7 @@ set period [get_property [get_clocks clk] period]
 # REGISTER CLOCK ARRIVAL
 # Latency of each edge-triggered register's rising clock, midway between early and late,
 # keyed by instance name. Macros and clock gates are not sinks of the tree.
+# A spare flop's clock pin is tied, so its arrivals are infinite and it is skipped.
 proc register_latencies {} {
   set found {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -45,6 +46,7 @@ proc register_latencies {} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} continue
+    if {!(abs($early) < 1e20 && abs($late) < 1e20)} continue
     dict set found [get_full_name $cell] [expr {($early + $late) / 2.0}]
   }
   return $found

@@ -5,6 +5,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_\w+$")
 
 
 def clean(name):
@@ -216,11 +217,15 @@ def describe(item):
 
 
 def scan_flops(modules, top, path=()):
-    """Every scan flop below top, by instance path."""
+    """Every scan flop below top, by instance path. Spare flops, whose clock is
+    tied, hold nothing and are left out."""
+    tied = {net for inst in modules[top].instances if TIE_CELL.match(inst.cell)
+            for nets in inst.pins.values() for net in nets}
     names = []
     for inst in modules[top].instances:
         if SCAN_CELL.match(inst.cell):
-            names.append(path + (inst.name,))
+            if inst.pins.get("CLK", [None])[0] not in tied:
+                names.append(path + (inst.name,))
         elif inst.cell in modules:
             names.extend(scan_flops(modules, inst.cell, path + (inst.name,)))
     return names

@@ -130,13 +130,16 @@ def engine_aspect(design):
 
 
 def engine_slvt_share(design):
-    # Every third logic cell swapped to its SLVT master, of the same footprint.
+    # Every third logic cell swapped to its SLVT master, of the same footprint. The spares
+    # keep theirs, so that only the SLVT share misses.
     _, statements = design.section("COMPONENTS")
     swapped = 0
     eligible = 0
     for index, statement in enumerate(statements):
         master = statement.split()[2]
         if not re.search(r"_ASAP7_75t_[RL]$", master) or re.match(r"(TAPCELL|TIE|DECAP|FILL)", master):
+            continue
+        if name_of(statement).startswith("spare_g"):
             continue
         if eligible % 3 == 0:
             statements[index] = statement.replace(f" {master} ", " " + re.sub(r"_[RL]$", "_SL", master) + " ", 1)
