@@ -17,8 +17,8 @@ between the two rows of engines. We have five:
 No top signal crosses an engine, and there are no feedthroughs.
 
 The figures below are measured with ``make bus-plan`` on the cluster route of
-commit 31653d0 (the flow of release 1.2), unless a column or row says it is
-the plan's or release 1.0's. The target reads ``build/cluster/final.odb``,
+release 1.3, unless the text, a column or a row says they are the plan's or
+an earlier release's. The target reads ``build/cluster/final.odb``,
 extracts parasitics and writes ``build/cluster/reports/bus_plan.txt``. Timing
 is for ``func`` at the slow corner. A bus is the set of nets on paths from its
 source stations to its sink stations, and its repeaters are the buffers and
@@ -73,7 +73,7 @@ of the registers' centres.
    * - ingress
      - 177
      - 2.7 to 18.7
-     - 11.6
+     - 11.8
      - 3.4
      - 18.0
    * - tap 0
@@ -81,7 +81,7 @@ of the registers' centres.
      - 26.8 to 67.8
      - 47.0
      - 27.5
-     - 67.2
+     - 67.0
    * - tap 1
      - 172
      - 116.7 to 157.7
@@ -97,19 +97,19 @@ of the registers' centres.
    * - tap 3
      - 172
      - 296.4 to 337.4
-     - 311.6
+     - 310.8
      - 297.1
-     - 330.7
+     - 328.4
    * - P1
      - 177
      - 274.9 to 294.4
      - 290.9
-     - 286.5
+     - 285.9
      - 293.7
    * - P2
      - 177
      - 296.4 to 326.4
-     - 317.3
+     - 317.1
      - 297.1
      - 325.7
    * - egress
@@ -121,51 +121,51 @@ of the registers' centres.
    * - M0
      - 125
      - 69.3 to 84.8
-     - 78.8
-     - 70.7
+     - 78.7
+     - 72.0
      - 84.2
    * - M1
      - 126
      - 159.2 to 174.7
-     - 168.5
-     - 160.8
+     - 168.4
+     - 161.2
      - 174.0
    * - M2
      - 127
      - 249.0 to 264.5
-     - 258.1
-     - 250.3
+     - 258.2
+     - 250.5
      - 263.9
    * - M3
      - 127
      - 338.9 to 354.4
-     - 348.7
-     - 340.9
+     - 348.5
+     - 339.6
      - 353.7
    * - collector 0
      - 9
      - 85.8 to 89.8
-     - 87.4
+     - 87.7
      - 86.5
      - 89.1
    * - collector 1
      - 9
      - 175.7 to 179.7
-     - 177.4
+     - 177.2
      - 176.3
-     - 179.0
+     - 178.9
    * - collector 2
      - 9
      - 265.5 to 269.5
-     - 267.0
+     - 267.2
      - 266.2
      - 268.8
    * - collector 3
      - 9
      - 355.4 to 359.4
      - 356.2
-     - 356.1
-     - 357.4
+     - 356.0
+     - 357.0
    * - credit forward east
      - 32
      - 327.9 to 334.9
@@ -175,25 +175,25 @@ of the registers' centres.
    * - credit forward middle
      - 32
      - 177.3 to 186.3
-     - 181.1
+     - 180.8
      - 178.0
      - 185.6
    * - credit forward west
      - 32
      - 8.0 to 20.0
-     - 17.4
-     - 14.6
+     - 16.3
+     - 8.7
      - 19.3
    * - reset R0
      - 1
      - 2.7 to 18.7, with the ingress
-     - 6.1
+     - 9.3
      -
      -
    * - reset R1 of column 0
      - 1
      - with tap 0
-     - 67.2
+     - 67.1
      -
      -
    * - reset R1 of column 1
@@ -218,20 +218,20 @@ of the registers' centres.
 Every register stands inside its station's fence, so the stations stand where
 the plan puts them:
 
-- The ingress (11.6 um), R0 (6.1 um) and the west credit register (17.4 um)
+- The ingress (11.8 um), R0 (9.3 um) and the west credit register (16.3 um)
   stand at the west port, and the egress (353.3 um) at the east port.
-- Taps 0 to 2 stand within 0.4 um of their column centres and tap 3 5.0 um
-  west of its centre. Each tap spreads over 34 to 40 um of its 41-um fence
+- Taps 0 to 2 stand within 0.3 um of their column centres and tap 3 5.7 um
+  west of its centre. Each tap spreads over 31 to 40 um of its 41-um fence
   over the engines' ``chunk_*`` pins.
-- The match stations stand 74.1 to 74.8 um from their column's west edge, over
-  the engines' ``match_*`` pins (68.7 to 82.4 um), and 89.6 to 90.7 um apart.
-- The collectors stand 82.3 to 83.2 um from their column's west edge, at the
+- The match stations stand 74.2 to 74.6 um from their column's west edge, over
+  the engines' ``match_*`` pins (68.7 to 82.4 um), and 89.7 to 90.3 um apart.
+- The collectors stand 82.3 to 83.4 um from their column's west edge, at the
   engines' ``credit_*`` pins (82.6 to 83.8 um).
-- P1 stands 279.2 um east of the ingress, beside tap 3, and P2 and the egress
-  follow 26.4 and 36.0 um apart.
-- The credit forward registers stand at 331.1, 181.1 and 17.4 um, so the lane
-  from the east port crosses the cluster in hops of 150.1 and 163.7 um. The
-  middle one stands 0.7 um west of the die's centre.
+- P1 stands 279.1 um east of the ingress, beside tap 3, and P2 and the egress
+  follow 26.2 and 36.2 um apart.
+- The credit forward registers stand at 331.1, 180.8 and 16.3 um, so the lane
+  from the east port crosses the cluster in hops of 150.3 and 164.6 um. The
+  middle one stands 0.9 um west of the die's centre.
 
 In release 1.0, which had no fences, the ingress spread from 27.8 to 150.0 um
 and M0 stood at 161.0 um, in column 1. Every station keeps its registers, so
@@ -248,7 +248,7 @@ valid) and eight delivery bits decoded from the cluster and engine fields. The
 bus loads the four taps and P1. Each tap drives ``chunk_*`` to both engines of
 its column, with a separate ``chunk_valid`` for each, on vertical wires
 straight onto the engines' north-edge pins. These drops are on M3 and M5
-(10,132 and 6,987 um) as planned.
+(9,384 and 7,670 um) as planned.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -309,52 +309,52 @@ Repeaters
      - Shared with another bus
    * - chunk
      - 177
-     - 1,055
-     - 284
-     - 1,516
-     - 1,045
+     - 1,050
+     - 198
+     - 1,425
+     - 1,037
    * - pass-through
      - 177
-     - 1,083
-     - 30
-     - 1,290
-     - 1,038
+     - 1,079
+     - 10
+     - 1,266
+     - 1,036
    * - match
      - 63
-     - 371
-     - 93
-     - 527
-     - 10
+     - 380
+     - 79
+     - 522
+     - 12
    * - credit
      - 64
-     - 225
-     - 46
-     - 335
-     - 7
+     - 262
+     - 57
+     - 383
+     - 11
    * - reset
      - 1
-     - 33
-     - 16
-     - 50
+     - 34
+     - 13
+     - 48
      - 24
    * - all buses, each counted once
      - 482
-     - 1,719
-     - 455
-     - 2,656
+     - 1,757
+     - 345
+     - 2,584
      -
 
 The plan estimated 708 repeaters for the chunk bus, four for each of its 177
 bits, placed for slew on the 300-um run from the ingress to the column 3 tap
-and P1. The spine segment from the ingress to the taps took 1,054 repair
-buffers, 6.0 a bit. The first hop of the pass-through, from the ingress to P1,
-runs on the same nets and took 1,061, so nearly all of these serve both buses.
-The taps' drops to the engines took one.
+and P1. The spine segment from the ingress to the taps took 1,048 repair
+buffers, 5.9 a bit. The first hop of the pass-through, from the ingress to P1,
+runs on the same nets and took 1,057, so nearly all of these serve both buses.
+The taps' drops to the engines took two.
 
-The match records now travel three column hops from M0 to M3, which took 134,
-111 and 116 repair buffers, and the credit lanes from the east port two hops
-of 150 and 164 um, which took 101 and 84. The match and credit buses took
-371 and 225 repair buffers in all (release 1.0: 193 and 194).
+The match records now travel three column hops from M0 to M3, which took 129,
+122 and 117 repair buffers, and the credit lanes from the east port two hops
+of 150 and 165 um, which took 103 and 112. The match and credit buses took
+380 and 262 repair buffers in all (release 1.0: 193 and 194).
 
 The buses have 482 port buffers: 177 on the west chunk inputs, 177 on the
 east pass-through outputs, 62 on the match outputs and one on
@@ -362,13 +362,13 @@ east pass-through outputs, 62 on the match outputs and one on
 buffers by the names that the flow gives them, so a port buffer that hold
 repair resized to a delay cell still counts as a port buffer.
 
-The buses hold 455 hold buffers, each counted once (release 1.0: 1,303). Most
+The buses hold 345 hold buffers, each counted once (release 1.0: 1,303). Most
 of them sit at three ports:
 
-- 272 between the west port and the ingress, about 1.5 a bit (release 1.0:
+- 180 between the west port and the ingress, about one a bit (release 1.0:
   921),
-- 55 on the match outputs from M3, and 5 more on ``match_ready`` into M3,
-- 43 between ``east_credit`` and the east credit forward register.
+- 47 on the match outputs from M3, and 4 more on ``match_ready`` into M3,
+- 57 between ``east_credit`` and the east credit forward register.
 
 Every port budget has a 0-ps minimum delay and counts from the register
 nearest the top's mean clock arrival, and the hold check takes that register
@@ -376,11 +376,11 @@ early against the port register late. The registers behind the west, east credit
 inputs are therefore clocked 40 ps ahead of the mean at the slow corner,
 inside the clock check's window of 5% of the period (55.5 ps), and hold repair
 covers the rest with the kit's delay cells (plan, Clocks and modes). The reset
-input took 2 hold buffers.
+input took one hold buffer.
 
-Elsewhere hold buffers are few. The egress outputs took 29, the records from
-the engines into the match stations 38, the hops M1 to M2 and M2 to M3 took 25
-and 9, and the spine into the taps 12. P1 to P2 took one and P2 to the egress
+Elsewhere hold buffers are few. The egress outputs took 6, the records from
+the engines into the match stations 32, the hops M0 to M1 and M2 to M3 took 26
+and 4, and the spine into the taps 18. P1 to P2 took four and P2 to the egress
 none, because the three clock gates share one delay line (release 1.0: 118 and
 175).
 
@@ -400,77 +400,77 @@ Wire by layer
      - M7
      - Total
    * - chunk
-     - 3,442
-     - 15,610
-     - 13,410
-     - 25,239
-     - 8,171
-     - 16,153
-     - 450
-     - 79,032
+     - 3,350
+     - 16,406
+     - 12,645
+     - 25,991
+     - 8,692
+     - 14,559
+     - 495
+     - 78,787
    * - pass-through
-     - 2,709
-     - 18,271
-     - 3,836
-     - 29,341
-     - 1,313
-     - 18,015
-     - 120
-     - 70,895
+     - 2,685
+     - 19,022
+     - 3,911
+     - 30,091
+     - 1,167
+     - 16,441
+     - 124
+     - 70,757
    * - match
      - 1,719
-     - 6,901
-     - 1,924
-     - 8,965
-     - 313
-     - 3,310
-     - 26
-     - 21,440
+     - 6,804
+     - 1,902
+     - 8,420
+     - 294
+     - 4,071
+     - 12
+     - 21,503
    * - credit
-     - 719
-     - 4,701
-     - 754
-     - 5,741
-     - 331
-     - 3,798
-     - 18
-     - 15,344
+     - 762
+     - 5,023
+     - 759
+     - 5,336
+     - 363
+     - 3,823
+     - 17
+     - 15,321
    * - reset
-     - 189
-     - 622
-     - 317
-     - 1,100
-     - 168
-     - 579
-     - 10
-     - 2,796
+     - 184
+     - 683
+     - 339
+     - 944
+     - 166
+     - 421
+     - 21
+     - 2,575
    * - all buses, each net once
-     - 7,237
-     - 32,554
-     - 17,540
-     - 46,941
-     - 9,133
-     - 26,236
-     - 509
-     - 132,913
+     - 7,165
+     - 33,457
+     - 16,817
+     - 46,858
+     - 9,660
+     - 25,286
+     - 556
+     - 132,634
 
 No bus net uses M1. The plan runs the long wires on M4 and M6 (plan, Cluster
 outline). The spine segment of the chunk bus, from the ingress to the taps,
-has 23,233 um on M4 and 15,784 um on M6, with 13,413 um on M2 between the
+has 23,882 um on M4 and 14,080 um on M6, with 14,281 um on M2 between the
 rails, and the pass-through's first hop runs on the same nets. The taps' drops
-run on M3 and M5. The other buses also use M2, M4 and M6. M7 carries 509 um of
+run on M3 and M5. The other buses also use M2, M4 and M6. M7 carries 556 um of
 bus wire, none of it over an engine.
 
-The buses' wire comes to 132,913 um (release 1.0: 122,713 um). The
+The buses' wire comes to 132,634 um (release 1.0: 122,713 um). The
 pass-through grew most (release 1.0: 59,296 um), and its hops from P1 to P2
-and from P2 to the egress now carry 5,311 and 6,821 um.
+and from P2 to the egress now carry 5,279 and 6,954 um.
 
 Wires per cut
 ~~~~~~~~~~~~~
 
 The plan counted 298 long wires at the worst cut, between columns 0 and 1,
 and sized the spine at 24.03 um for 70% use of the derated M4 and M6 tracks.
-The congestion report of this route's placement
+The congestion report of the release 1.2 placement
 (``build/cluster/6_cuts.rpt``) counts the nets whose routing guides cross
 each column centre and each channel:
 
@@ -544,7 +544,7 @@ signal needs to cross an engine. The routed cluster confirms this:
        its edge (the pins reach 0.24 um in)
      - 0
    * - top nets that land on engine pins
-     - 1,230
+     - 1,229
    * - top M7 signal wire over an engine
      - 0 um
    * - engine timing arcs from a pin other than ``clk``
@@ -571,31 +571,31 @@ Worst setup paths
      - Segment
      - Path
    * - chunk
-     - 275.5
+     - 280.8
      - ingress to taps
-     - ``u_ingress.spine_tag[41]`` to the clock gate enable of tap 3
+     - ``u_ingress.spine_data[68]`` to ``g_column[3].u_tap.chunk_data[68]``
    * - pass-through
-     - 284.8
+     - 273.8
      - ingress to P1
-     - ``u_ingress.spine_data[39]`` to ``u_pass1.out_bus[39]``
+     - ``u_ingress.spine_valid`` to the clock gate enable of P1
    * - match
-     - 131.6
+     - 162.4
      - match port ready to M3
      - ``match_ready`` to ``g_column[3].u_match.tail_valid``
    * - credit
-     - 343.4
-     - collectors to engine readies
-     - ``g_column[2].u_credit.lane_valid`` to ``credit_ready`` of
-       ``u_engine1``
+     - 340.8
+     - east port to forward east
+     - ``east_credit[0]`` to ``u_credit_forward_east.lane_credit[0]``
    * - reset
-     - 305.2
+     - 309.9
      - column registers to stations and engines
-     - R1 of column 1 to the head clock gate enable of M1
+     - R1 of column 3 to the head clock gate enable of M2
 
 The match bus holds the worst bus path, from the ``match_ready`` port into
-M3. The cluster's worst setup path in the flow's final report of this
-route (``build/cluster/reports/final_func.log``, 120.5 ps) is not on a bus. It
-runs from the static ``cluster_id`` input to the clock gate of tap 3.
+M3. The cluster's worst setup path in the flow's final report of the
+release 1.2 route (``build/cluster/reports/final_func.log``, 120.5 ps) is not
+on a bus. It runs from the static ``cluster_id`` input to the clock gate of
+tap 3.
 
 Latencies
 ---------

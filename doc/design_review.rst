@@ -199,3 +199,31 @@ or the RTL.
        cases in ``make floorplan-bad``, runs record Cluster stations at their
        places, the release 1.2 run
 
+   * - DR14
+     - Neither level carried a spare cell. A functional change found after
+       the base layers go to mask, such as a field added to the match record
+       at the egress, needed new cells placed and the base layers cut again.
+     - medium
+     - Release 1.3 places groups of spare cells in both levels by a written
+       rule (plan, Spare cells): eight groups in the engine, so 64 in the
+       eight engines, and six along the top's spine, each within 45 um of
+       every register it serves, with inputs tied through its own tie cells.
+     - floorplan check item ``spare_groups`` on the placed and routed
+       layouts of both levels, its bad cases in ``make floorplan-bad``, the
+       release 1.3 run
+   * - DR15
+     - The README and the run records named releases by tags (``v1.0`` to
+       ``v1.2``), but a clone of the repository as delivered holds only its
+       main branch and no tag, so the names led nowhere.
+     - low
+     - Releases are named by their commits in the README and the run
+       records; the README gives the one command that creates the tags from
+       its Releases table.
+     - README, Releases
+   * - DR16
+     - The README's RTL freeze section still gave the top's placed cells as
+       8,855, the release 1.0 figure, while its targets table gave 7,953.
+     - low
+     - The section now gives the figures of the latest release run and says
+       which run they come from.
+     - README, RTL freeze

@@ -298,6 +298,47 @@ and opens every clock gate. It must be 0 in functional mode, where it has no
 arcs in the timing views. Shift runs at up to 100 MHz, with 40% of the 10-ns
 period for every port outside the cluster (``scan_shift`` constraints).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a change made in metal alone
+(plan, Spare cells). Every group holds four ``SDFHx1`` flip-flops, one
+``ICGx1`` clock gate, four each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``,
+two each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1`` and
+``BUFx2``, all RVT, and three ``TIELOx1`` cells. Every input is tied low
+through a tie cell of its own group and every output is open. The cells are
+locked in place, and the combinational cells and the ties are dont_touch.
+
+Names follow one pattern, so that an ECO script finds them by query:
+``spare_g``\ *N*\ ``_``\ *kind*\ ``_``\ *k* for a cell (kinds ``flop``,
+``clock_gate``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``ao22``,
+``xor2``, ``xnor2``, ``inv``, ``buf``), ``spare_g``\ *N*\ ``_tie_``\ *k*
+for a tie cell and ``spare_g``\ *N*\ ``_tie_``\ *k*\ ``_net`` for its net.
+A spare flip-flop's clock pin is tied, so it joins no clock tree and no scan
+chain until an ECO connects it; it should then join an ungated leaf near it
+and the chain segment that passes nearest.
+
+.. list-table:: Group centres, um, in each level's own coordinates
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Centres
+   * - engine (each of the eight instances)
+     - 0 to 7
+     - (22.7, 20.9), (63.8, 20.8), (22.7, 58.2), (63.9, 58.1),
+       (22.6, 95.7), (64.2, 95.7), (22.6, 132.9), (64.3, 132.9)
+   * - top
+     - 0 to 5
+     - (31.0, 169.9), (91.6, 169.9), (152.2, 169.9), (212.8, 169.9),
+       (273.4, 169.9), (334.0, 169.9)
+
+The engine's lower four groups stand in the channels between its SRAMs. In
+the cluster the north engines are mirrored about x (orientation MX), so their
+groups' y coordinates mirror too. Every register of either level lies within
+45 um of wire of a group, the distance that a spare of X1 drive covers at the
+slow corner without a repeater.
+
 Hand-off views
 --------------
 

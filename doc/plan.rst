@@ -430,9 +430,8 @@ part, so the three clock gates share one delay line, and only the gates and
 their own trees lie below the branch point.
 
 The hops below were measured with ``make bus-plan`` on the cluster route of
-commit 31653d0 (the flow of release 1.2). A length is the distance between the
-stations' mean x, and the slack is that of the hop's worst setup path at the
-slow corner.
+release 1.3. A length is the distance between the stations' mean x, and the
+slack is that of the hop's worst setup path at the slow corner.
 
 .. list-table:: Hops
    :header-rows: 1
@@ -446,72 +445,72 @@ slow corner.
    * - west port to ingress
      - 12
      - 0
-     - 272
-     - 327.8
+     - 180
+     - 337.3
    * - ingress to taps (column 3)
-     - 300
-     - 1,054
-     - 12
-     - 275.5
+     - 299
+     - 1,048
+     - 18
+     - 280.8
    * - ingress to P1
      - 279
-     - 1,061, nearly all shared with the taps
+     - 1,057, nearly all shared with the taps
      - 0
-     - 284.8
+     - 273.8
    * - P1 to P2
      - 26
-     - 7
-     - 1
-     - 637.1
+     - 4
+     - 4
+     - 618.1
    * - P2 to egress
      - 36
-     - 15
+     - 18
      - 0
-     - 647.8
+     - 634.6
    * - egress to east port
      - 10
      - 0
-     - 29
-     - 348.1
+     - 6
+     - 366.8
    * - engines to match stations
      - about 10
-     - 33
-     - 38
-     - 299.0
+     - 37
+     - 32
+     - 256.4
    * - M\ *j* to M\ *j*\+1
-     - 90 to 91
-     - 111 to 134
-     - 0 to 25
-     - 225.2
+     - 90
+     - 117 to 129
+     - 0 to 26
+     - 261.8
    * - M3 to match port
      - 15
      - 0
-     - 55
-     - 228.0
+     - 47
+     - 233.6
    * - collector *j* to collector *j*-1
      - 89 to 90
-     - 12 to 16
-     - 0 to 3
-     - 499.3
+     - 15 to 16
+     - 0
+     - 548.5
    * - east port to credit forward east
      - 32
      - 0
-     - 43
-     - 351.5
+     - 57
+     - 340.8
    * - credit forward east to middle
      - 150
-     - 101
+     - 103
      - 0
-     - 595.0
+     - 623.7
    * - credit forward middle to west
-     - 164
-     - 84
+     - 165
+     - 112
      - 0
-     - 546.0
+     - 550.9
 
 The repair puts a repeater about every 45 um on the spine, so a 90-um column
 hop takes two a bit, one of which parts the scan load from the long wire.
-Every hop meets setup with at least 210 ps to spare. Most hold buffers sit at
+Every hop meets setup with at least 230 ps to spare. Most hold buffers sit at
 the ports, where the 0-ps minimum budgets count from the mean clock arrival.
 
 Layers
@@ -572,6 +571,112 @@ split as follows.
      - the M9 bumps
      - the engines' pins and the spine's cells
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a functional change found
+after the base layers go to mask can be made in metal. A group holds what a
+small change beside one station or unit needs: a register of four bits with
+its next-state logic, an enable and a compare, and a clock gate where the
+change must gate a register.
+
+.. list-table:: One group
+   :header-rows: 1
+   :widths: 30 40 12
+
+   * - Kind
+     - Cell
+     - Count
+   * - flip-flop, as the design's registers
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+   * - multiplexer (AND-OR with an inverted select)
+     - ``AO22x1``
+     - 2
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - 4 and 2
+   * - tie low
+     - ``TIELOx1``
+     - 3
+
+A four-bit register with an enable takes four flip-flops, four XOR-type gates
+and three NAND2 or NOR2 carries; a compare against a constant or a second
+register takes the other XOR-type gates, NAND2 and NOR2, and an AOI21 or OAI21
+to combine. The kit has no two-input multiplexer, so an AO22 with an inverter
+on the select stands in. Every cell is RVT and of the smallest drive the flow
+allows, because a spare joins short local nets.
+
+Reach
+~~~~~
+
+A new connection must not need a repeater. At the slow corner the kit's X1
+gates (NAND2x1, NOR2x1, XOR2x1) add 6.4 ps per fF of load and 14.2 ps of
+output transition per fF, and the flow's signal wire has 32.3 ohm and
+0.173 fF per um. A 45-um wire adds 7.8 fF, about 50 ps of delay and a
+transition of about 115 ps, well inside the 320-ps transition limit, and
+45 um is also the distance at which the repair puts repeaters on the spine
+(Stations). We therefore take 45 um of Manhattan wire as the reach of a group.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+Each level's standard-cell area is cut into a grid of equal tiles whose width
+plus height is at most twice the reach, so that every point of a tile lies
+within reach of its centre. One group stands at each tile's centre, or, where
+the centre falls on a macro, at the nearest free point of its tile. The
+groups are inserted after global placement, legalized with the rest and then
+locked (``flow/common/spares.tcl``).
+
+.. list-table:: Groups
+   :header-rows: 1
+   :widths: 16 36 12 18 18
+
+   * - Level
+     - Area and tiles
+     - Groups
+     - Spare cells
+     - Share of placed cells
+   * - engine
+     - core, 2 x 4 tiles of 41.6 x 37.3 um; the lower four centres fall in the
+       channels between the SRAMs
+     - 8
+     - 256 (with 24 ties)
+     - 1.7% of 15,358
+   * - top
+     - spine, 6 x 1 tiles of 60.6 x 24.0 um, centred on the spine's free
+       middle rows
+     - 6
+     - 192 (with 18 ties)
+     - 2.4% of 8,099
+
+The top needs a larger share than the usual 1 to 2% because its cells are
+spread thinly along the whole spine, and the reach, not the cell count,
+sets the number of groups. Every input of a spare is tied low through a tie
+cell of its own group, never to a rail, and every output is left open. The
+combinational spares and the ties are dont_touch. The flip-flops are not,
+because the tree builder stops on a dont_touch flip-flop; their clock pins are
+tied, so they join no clock tree, and they join no scan chain, since the
+chains are stitched before they are placed. The engine's spares are part of
+the one engine design, so each of the eight engines carries them.
+
+The floorplan check counts every group's cells by kind against this table on
+the placed and routed layouts of both levels, checks that every input is on a
+tie of its own group and every output open, and that every register of the
+level lies within reach of a group (item spare_groups).
+
 Budgets
 -------
 
@@ -607,21 +712,21 @@ The first synthesis gave 9,840 engine cells at 8 contexts and 12,346 at 12
    * - engine
      - 20,000 cells
      - 12,624 cells
-     - 14,858 cells (port and hold buffers, tree, taps)
+     - 15,358 cells (port and hold buffers, tree, taps, 256 spares)
    * - top
      - 14,000 cells
-     - 4,888 cells
-     - 8,855 cells (hold buffers, repeaters, tree, taps)
+     - 4,895 cells
+     - 8,099 cells (hold buffers, repeaters, tree, taps, 192 spares)
    * - cluster
      - about 174,000 cells
-     - 105,880 cells
-     - 127,719 cells
+     - 105,887 cells
+     - 130,963 cells
 
-The measured columns come from engine sign-off 4 and cluster sign-off 3. The
-routed engine is 85.32 x 153.63 um (aspect 1:1.80) at 54% starting
-utilization, and the cluster die 363.53 x 339.39 um. The top is smaller than
-estimated because every station is a plain register stage, and its cells
-serve only the function.
+The measured columns come from the release 1.3 run. The routed engine is
+85.32 x 153.63 um (aspect 1:1.80) at 54% starting utilization, and the
+cluster die 363.53 x 339.39 um. The top is smaller than estimated because
+every station is a plain register stage. Its cells serve the function, apart
+from the spare groups (Spare cells).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 84036c0, tagged ``v1.0``. A fresh clone of it, with
+Release 1.0 is commit 84036c0. A fresh clone of it, with
 ``build/`` linked to an empty folder, ran these commands in turn::
 
    make signoff SIGNOFF_ARGS="-j 11 --record"

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit a7f397d, tagged ``v1.1``. It changes the hand-off, not
+Release 1.1 is commit a7f397d. It changes the hand-off, not
 the design: the engine and the cluster are built by the flow of release 1.0,
 except that the engine's timing views now come from sign-off's parasitics and
 are guarded port by port (run record Timing views without optimism), and every

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 728b0f2, tagged ``v1.2``. It changes the top's layout:
+Release 1.2 is commit 728b0f2. It changes the top's layout:
 its stations are fenced where the plan puts them, every east pin mirrors its
 west partner, and its hold cells were cut at their causes (run record Cluster
 stations at their places). The RTL stays at commit 2995723, and the testbench
