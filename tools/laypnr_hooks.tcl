@@ -28,3 +28,17 @@ proc stage_note {check state text} {
 # Constraint-reading warnings that the flow lets pass: with the fast corner loaded, reading the
 # SDC repeats the XOR arcs' STA-1122 notes above.
 set ::expected_constraint_warnings {STA-1122}
+
+# ECO ON THE ROUTED DESIGN
+# eco_route_begin opens an edit session before the netlist is touched; eco_route_finish
+# places what changed, routes the changed nets globally and in detail, and extracts, and
+# returns a dict of overflow, violations and the clock's slacks. Each pin that an edit joins
+# to an extracted net makes the timer estimate that net again until that extraction
+# (STA-3192).
+proc eco_route_begin {} {
+  check_run -allow {STA-1122:XOR2x STA-1122:XNOR2x STA-1556 DRT-9890:DENSITY STA-9762:spare_g STA-3192}
+  follow_edits
+}
+proc eco_route_finish {drc_report} {
+  return [follow_edits -detailed -route_args [list -output_drc $drc_report -verbose 1]]
+}
