@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case and has been fixed
 in the plan and in doc/interface.rst, except DR6, where the plan now states
 the reason for keeping its rule. The last column names the test or run that
-must cover it.
+must cover it. The plan of the release 1.4 change (plan, Engineering change:
+match sequence number) was reviewed the same way, against the requirements,
+the interface and that plan alone, working a reset in mid-traffic, a record
+held across the wrap from 7 to 0, the first record after reset and error
+records through it (DR17 to DR24).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +231,75 @@ or the RTL.
      - The section now gives the figures of the latest release run and says
        which run they come from.
      - README, RTL freeze
+   * - DR17
+     - The plan of the sequence number ECO joined the counter to "the nearest
+       leaf" of the tree. At the east end that leaf is the egress register's
+       or a match FIFO's gated one: with ``match_ready`` raised after the
+       west traffic stopped, four records drained without a clock edge at the
+       counter and all carried the same number.
+     - high
+     - The counter takes the leaf of station M3's valid register, and the ECO
+       script stops if a clock gate stands between that leaf and the clock
+       port.
+     - the ECO script's leaf check; sign-off's equivalence of the ECO's
+       netlist with the patched RTL (clock gates are proved as enables)
+   * - DR18
+     - The change's plan relied on spare cells beside M3, but the plan
+       listed none, so a metal-only change could not be built.
+     - high
+     - Release 1.3 places the spare groups (DR14); the change uses group 5 of
+       the top, 8.9 um from M3's valid register.
+     - floorplan check item ``spare_groups``; the ECO's ``[frozen]`` table
+       and goals (no cell added, removed or moved)
+   * - DR19
+     - The spare flip-flops have an inverting output only. With the plan's
+       reset gates forcing D to 0, the first record after every reset
+       carried 7.
+     - medium
+     - The flip-flops hold the complement of the count, reset loads ones,
+       and each D is a NAND of the next count bit with the running reset.
+     - ``+test=sequence`` and every test on the netlist (sign-off's
+       gate-level runs), equivalence with the patched RTL
+   * - DR20
+     - The new path from ``match_ready`` into the counter has a 0-ps minimum
+       input budget and ends on a late leaf; the plan checked only setup.
+     - medium
+     - ``match_ready`` is taken behind its input buffer and passes a spare
+       buffer; hold on the path is 14.2 ps in the ECO's own timing.
+     - the ECO's sign-off (hold at the fast corner in both modes), flat
+       timing of the ECO (``make verify-eco``)
+   * - DR21
+     - The plan named no testbench or model change, so every record after
+       the first would mismatch, or the field would go unchecked if masked.
+     - medium
+     - The patched testbench checks bits 61:59 of every record against its
+       own count in every test, and ``+test=sequence`` covers the wrap under
+       backpressure, a reset in mid-traffic and a record from the first
+       chunk after reset. The model needed no change.
+     - ``eco/tb.patch``, ``make eco-function``
+   * - DR22
+     - The plan joined only the scan inputs of the new flip-flops: with their
+       scan enable left tied, shift would load D, and three more inverting
+       stages flip the chain's parity.
+     - low
+     - The scan enable joins M3's valid register's net, and the scan check
+       traces the chain and its inversions from the ECO's netlist.
+     - ``make verify-eco`` (scan shift)
+   * - DR23
+     - The interface text did not say which records cross a reset: records
+       transferred at the first three low edges of ``rst_n`` keep the old
+       numbering, and a checker written from the text would have flagged
+       them, or let a counter cleared one stage early pass.
+     - medium
+     - doc/interface.rst, Sequence number, says so with an example.
+     - ``+test=reset`` and ``+test=sequence`` check those records
+   * - DR24
+     - The interface did not state what the aggregator can and cannot see:
+       a reset looks like a loss, and losses or repeats in runs of eight are
+       missed. A shift followed by a reset with ``scan_en`` high also leaves
+       chain data in the counter.
+     - medium
+     - doc/interface.rst states the limits, the aggregator's per-cluster
+       restart and the reset rule after a shift.
+     - the interface text; the four-state reset check holds bits 61:59
+       known after reset (``make verify-eco``)

@@ -302,13 +302,52 @@ Cluster record
    * - 63:62
      - kind (01 match, 10 error)
    * - 61:59
-     - reserved, 0
+     - sequence number (from release 1.4; 0 in releases 1.0 to 1.3)
    * - 58:57
      - cluster (``cluster_id``)
    * - 56:54
      - engine
    * - 53:0
      - engine record bits 53:0
+
+Sequence number
+~~~~~~~~~~~~~~~
+
+The sequence number lets the aggregator detect a record that was lost or
+repeated between the cluster and its input. It counts the transfers on the
+match port modulo 8, and error records count like match records.
+
+A reset ends at the first rising edge at which ``rst_n`` is sampled high
+after being sampled low. The record transferred at edge *x* carries the
+number of transfers at the edges from the end of the last reset at or before
+*x* up to edge *x*\-1, modulo 8. The first record after every reset therefore
+carries 0, and each later record carries the number of the one before it plus
+one, with 0 following 7.
+
+- A record that waits for ``match_ready`` keeps its number. The field holds
+  with the rest of ``match_data`` until the transfer.
+- The field has a meaning only while ``match_valid`` is high.
+- Records can still be transferred at the first three edges at which
+  ``rst_n`` is sampled low (Reset). Their numbers continue the count from
+  before the reset. For example, such records may carry 7, 0 and 1, and the
+  first record after the reset carries 0 again.
+- The records that a reset discards leave no gap in the numbers, because the
+  count restarts with the first record after the reset.
+- The numbers follow the order in which the port delivers the records. The
+  order between engines stays free (Order where requests meet), so a checker
+  compares each number with its own count of transfers and not with the
+  position of the record in a model's output.
+- The number comes from a register in the top. It adds no cycle to any
+  latency and changes no other bit or port.
+- Losses or repeats in runs of a multiple of eight records, and a record
+  repeated from eight or more places back, leave the numbers in order and
+  are not seen. A lost record shows only when the next record arrives.
+- The aggregator keeps one expected number for each cluster (bits 58:57) and
+  restarts it at that cluster's reset. The numbers alone do not tell a reset
+  from a loss.
+- After a scan shift, ``rst_n`` must be low for four edges with ``scan_en``
+  low before the first record, since the shift loads the counter like every
+  other register.
 
 Credit lanes
 ------------

@@ -677,6 +677,87 @@ the placed and routed layouts of both levels, checks that every input is on a
 tie of its own group and every output open, and that every register of the
 level lies within reach of a group (item spare_groups).
 
+Engineering change: match sequence number
+------------------------------------------
+
+Release 1.4 gives bits 61:59 of the cluster record a sequence number
+(doc/interface.rst, Sequence number). The change is made as an engineering
+change order on the routed and signed-off cluster of release 1.3, in metal,
+with that release's spare cells, so the frozen design's RTL and scripts stay
+as they are and ``make`` still rebuilds release 1.3. The RTL, testbench and
+reference model changes exist only as patches in ``eco/``, which ``make``
+applies to copies in ``build/eco/src``.
+
+Logic
+~~~~~
+
+A three-bit counter in the top counts the transfers on the match port. It
+shares station M3's reset stage (``column_rst_n[3]``), so it is cleared at
+the same edge at which M3 clears ``match_valid``, and it increments when
+``match_valid`` and ``match_ready`` are both high. The port bits come from
+the counter's registers through the existing port buffers of bits 61:59,
+which were tied low.
+
+The spare flip-flops have an inverting output only, so they hold the
+complement of the count, and reset loads ones. With *e* the transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Spare
+   * - ready
+     - ``match_ready`` through a buffer, for hold at the fast corner
+     - ``buf_0``
+   * - not_accept
+     - NAND(``match_valid``, ready)
+     - ``nand2_0``
+   * - not_count_0
+     - NOT count0
+     - ``inv_0``
+   * - carry_1
+     - NOR(not_accept, not_count_0), that is *e* and count0
+     - ``nor2_0``
+   * - not_carry_2
+     - NAND(carry_1, count1)
+     - ``nand2_1``
+   * - next_0, next_1, next_2
+     - count0 XNOR not_accept, count1 XOR carry_1, count2 XNOR not_carry_2
+     - ``xnor2_0``, ``xor2_0``, ``xnor2_1``
+   * - running
+     - NOT of the reset stage's inverted output
+     - ``inv_1``
+   * - D of each flip-flop
+     - NAND(next, running); the third is an OAI21 whose A2 stays tied low
+     - ``nand2_2``, ``nand2_3``, ``oai21_0``
+   * - count0 to count2
+     - QN of the three flip-flops, to the port buffers
+     - ``flop_0`` to ``flop_2``
+
+Layout
+~~~~~~
+
+- The cells come from the spare group nearest station M3's valid register,
+  group 5 of the top, 8.9 um away, well inside the 45-um reach.
+- ``match_ready`` is read behind its input buffer, where M3's skid logic
+  reads it, and ``match_valid`` at the inverter on M3's valid register, so
+  both paths start where the station's own do. The input's minimum budget is
+  0 ps and the counter's leaf is late against the reference register, so
+  ``match_ready`` passes a spare buffer first: without it the ECO's own
+  timing gave 6.7 ps of hold at the fast corner, with it 14.2 ps.
+- The flip-flops' clock pins join the leaf of M3's valid register. That leaf
+  has no clock gate on its way to the clock port, which the ECO script checks:
+  a gated leaf would miss transfers while M3's sources are idle.
+- The scan enable joins the net of M3's valid register, and the three
+  flip-flops go into the top's chain right after that register, so the chain
+  segment grows by three flops and its inversion count changes; the scan
+  check traces the chain from the netlist.
+- Only the changed nets are routed again: the new nets, the nets that gained
+  or lost pins (clock leaf, scan enable, the chain link, the ties of the
+  group and the port buffers' old tie net). Fill is held as it is, so the
+  base layers do not change. No cell is added, removed or moved.
+
 Budgets
 -------
 
