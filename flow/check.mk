@@ -11,6 +11,7 @@ CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 check:
 	$(MAKE) check-function
+	$(MAKE) eco-function
 	$(MAKE) check-engine
 	$(MAKE) check-cluster
 
@@ -109,7 +110,8 @@ spares-routed: $(BUILD)/engine/final.odb $(BUILD)/cluster/final.odb
 # SIGN-OFF OF BOTH LEVELS
 # Every level from its sources to GDS, the sign-off command on the engine and then on the
 # cluster, and the project's own checks. The cluster reads the routed engine's views, so it
-# is built in a make call after the engine's. SIGNOFF_ARGS sets the cores, and --record
+# is built in a make call after the engine's. The match sequence ECO follows on the routed
+# cluster with its own sign-off run and checks. SIGNOFF_ARGS sets the cores, and --record
 # there renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?= -j 9
 signoff:
@@ -119,6 +121,10 @@ signoff:
 	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cluster
 	$(MAKE) verify
 	$(MAKE) spares-routed
+	$(MAKE) eco-synth eco-route eco-gds
+	$(ECO_LINK_CHECK)
+	signoff run signoff/cluster_eco.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cluster_eco
+	$(MAKE) verify-eco
 
 # README PICTURE
 # A small picture of the routed cluster, committed with the README.
@@ -137,29 +143,33 @@ doc/images/engine.png: $(BUILD)/engine/final.odb $(call stamp,flow/engine/pictur
 	  || { tail -20 $(BUILD)/engine/logs/picture_doc.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each level's views from its routed database into build/handoff/LEVEL. The routed
-# databases, GDS and engine views are followed by their content stamps, so that the
-# hand-off never starts the flow. This file is read before the levels' own, so their
-# paths are spelled out from BUILD here.
+# Each level's views from its routed database into build/handoff/LEVEL, and the cluster's
+# after the match sequence ECO into build/handoff/eco. The routed databases, GDS and engine
+# views are followed by their content stamps, so that the hand-off never starts the flow.
+# This file is read before the levels' own, so their paths are spelled out from BUILD here.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS ?= 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_ENGINE_VIEWS := $(BUILD)/engine/views
-handoff_views = $(addprefix $(HANDOFF)/$(1)/dfa_$(1),.gds .lef .v .spef \
+HANDOFF_LEVEL_engine := engine
+HANDOFF_LEVEL_cluster := cluster
+HANDOFF_LEVEL_eco := cluster
+handoff_design = $(HANDOFF)/$(1)/dfa_$(HANDOFF_LEVEL_$(1))
+handoff_views = $(addprefix $(call handoff_design,$(1)),.gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_func_$(corner).sdc _scan_shift_$(corner).sdc _$(corner).lib))
 
 HANDOFF_INPUTS := $(BUILD)/engine/final.odb $(BUILD)/engine/final.gds $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$(corner).lib) \
-  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds
+  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds $(BUILD)/eco/final.odb $(BUILD)/eco/final.gds
 ifneq ($(filter handoff $(HANDOFF)/%,$(MAKECMDGOALS)),)
 handoff_missing := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(handoff_missing),)
-$(error the hand-off needs $(handoff_missing): route both levels first (make engine cluster))
+$(error the hand-off needs $(handoff_missing): route both levels and the ECO first (make engine cluster eco-gds))
 endif
 endif
 
 .PHONY: handoff
-handoff: $(call handoff_views,engine) $(call handoff_views,cluster)
+handoff: $(call handoff_views,engine) $(call handoff_views,cluster) $(call handoff_views,eco)
 	$(MAKE) handoff-sdc-check
 	cd $(HANDOFF) && sha1sum $(patsubst $(HANDOFF)/%,%,$^) > SHA1SUMS
 	ls -l $^
@@ -195,57 +205,33 @@ $(HANDOFF)/engine/dfa_engine_%.lib: $(call stamp,$(HANDOFF_ENGINE_VIEWS)/dfa_eng
 	cp $(HANDOFF_ENGINE_VIEWS)/dfa_engine_$*.lib $@
 
 # CLUSTER
-# The GDS must be the one merged with the engines' own layout, never their abstracts.
-$(HANDOFF)/cluster/dfa_cluster.gds: $(call stamp,$(BUILD)/cluster/final.gds $(BUILD)/engine/final.gds flow/cluster/check_gds.py)
-	@mkdir -p $(@D)
-	klayout -zz -r flow/cluster/check_gds.py -rd gds=$(BUILD)/cluster/final.gds -rd top=dfa_cluster \
-	  -rd block_gds=$(BUILD)/engine/final.gds -rd block=dfa_engine -rd instances=8
-	cp $(BUILD)/cluster/final.gds $@
-
-$(HANDOFF)/cluster/dfa_cluster.lef $(HANDOFF)/cluster/dfa_cluster.v &: \
-    $(call stamp,$(BUILD)/cluster/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef flow/common/handoff.tcl)
-	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/cluster
-	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
-	  IN_DB=$(BUILD)/cluster/final.odb DESIGN=dfa_cluster OUT_LEF=$(HANDOFF)/cluster/dfa_cluster.lef \
-	  OUT_DIR=$(HANDOFF)/cluster $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/logs/cluster.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/logs/cluster.log; exit 1; }
-
-# The parasitics as sign-off extracts them, with the kit's rules and via resistances.
-$(HANDOFF)/cluster/dfa_cluster.spef: $(call stamp,$(BUILD)/cluster/final.def $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
-    flow/common/extract.tcl)
-	@mkdir -p $(HANDOFF)/logs $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
-	  IN_DEF=$(BUILD)/cluster/final.def OUT_SPEF=$@.tmp \
-	  $(EXTRACT_CMD) flow/common/extract.tcl > $(HANDOFF)/logs/cluster_extract.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/logs/cluster_extract.log; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-# Cluster timing views, one corner a session, from the functional constraints without the
-# driving cells, with the engines' views of the same corner and the hand-off parasitics. The
-# top holds no SRAM, so the kit's cells alone join the engines' views. Bits 61:59 of
-# match_data are reserved and tied to 0, and scan_en is held at 0 in this mode, so these
-# ports carry no arcs.
+# The rules below are written once for each routed cluster, by the name of its folder in
+# BUILD and in build/handoff: cluster for release 1.3 and eco after the ECO. Both read the
+# same engine views.
 HANDOFF_KIT_slow := SS
 HANDOFF_KIT_typical := TT
 HANDOFF_KIT_fast := FF
 HANDOFF_CLUSTER_SDC := $(HANDOFF)/scratch/cluster_views.sdc
 HANDOFF_PORTS := $(HANDOFF)/scratch/ports
+HANDOFF_SCRATCH_cluster := $(HANDOFF)/scratch
+HANDOFF_SCRATCH_eco := $(HANDOFF)/scratch/eco
+HANDOFF_VIEW_LABEL_cluster := dfa_cluster
+HANDOFF_VIEW_LABEL_eco := eco/dfa_cluster
+
+# Bits 61:59 of match_data are reserved and tied to 0 in release 1.3, and scan_en is held at
+# 0 in the functional mode, so these ports carry no arcs. The ECO drives the three bits
+# from its sequence counter, so its views must time them.
+HANDOFF_UNTIMED_cluster := 'match_data[59]' 'match_data[60]' 'match_data[61]' scan_en
+HANDOFF_UNTIMED_eco := scan_en
 
 $(HANDOFF_CLUSTER_SDC): $(call stamp,sdc/cluster_func.sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' sdc/cluster_func.sdc > $@
 
-$(HANDOFF)/scratch/raw/dfa_cluster_%.lib: $(HANDOFF)/cluster/dfa_cluster.spef $(HANDOFF_CLUSTER_SDC) \
-    $(call stamp,$(BUILD)/cluster/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine_%.lib flow/cluster/views.tcl \
-    flow/cluster/setup.tcl flow/cluster/stations.tcl)
-	@mkdir -p $(HANDOFF)/logs $(@D)
-	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CLUSTER_OUT=$(BUILD)/cluster \
-	  CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(subst _SS_,_$(HANDOFF_KIT_$*)_,$(call kit_libs,RVT LVT))" \
-	  ENGINE_LEF=$(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef ENGINE_LIB=$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$*.lib \
-	  CLUSTER_SDC=$(HANDOFF_CLUSTER_SDC) IN_DB=$(BUILD)/cluster/final.odb VIEW_SPEF=$< VIEW_CORNER=$* VIEW_LIB=$@.tmp \
-	  $(PNR_CMD) flow/cluster/views.tcl > $(HANDOFF)/logs/cluster_views_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/logs/cluster_views_$*.log; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+# The ECO keeps the ports of release 1.3, so both clusters' views are timed in one wrapper.
+$(HANDOFF_PORTS)/chip.v: $(call stamp,$(BUILD)/cluster/synth/netlist.v verify/view_wrapper.py)
+	@mkdir -p $(@D)
+	python3 verify/view_wrapper.py --netlist $(BUILD)/cluster/synth/netlist.v --top dfa_cluster --out $@
 
 # VIEW GUARD
 # Each port's slack through the cluster's view is measured against flat timing, both
@@ -253,33 +239,76 @@ $(HANDOFF)/scratch/raw/dfa_cluster_%.lib: $(HANDOFF)/cluster/dfa_cluster.spef $(
 # functional constraints. The port's tables move by any optimism and the guard, and the
 # moved view must then be pessimistic at every port.
 HANDOFF_VIEW_GUARD_PS := 0.5
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/scratch/raw/dfa_cluster_$(corner).lib)
+.SECONDARY: $(foreach folder,cluster eco,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SCRATCH_$(folder))/raw/dfa_cluster_$(corner).lib))
 
-$(HANDOFF_PORTS)/chip.v: $(call stamp,$(BUILD)/cluster/synth/netlist.v verify/view_wrapper.py)
-	@mkdir -p $(@D)
-	python3 verify/view_wrapper.py --netlist $(BUILD)/cluster/synth/netlist.v --top dfa_cluster --out $@
+# cluster_ports: folder, session, corner, Liberty of the view or empty, output
+cluster_ports = THREADS=$(HANDOFF_THREADS) LEVEL=cluster SESSION=$(2) CORNER=$(3) OUT=$(5) \
+  $(if $(4),NETLISTS=$(HANDOFF_PORTS)/chip.v TOP=dfa_cluster_chip TOP_SPEF= BLOCK_SPEF= \
+  LIBERTY="$(VERIFY_LIBS_$(3)) $(4)",NETLISTS="$(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/$(1)/dfa_cluster.v" \
+  TOP=dfa_cluster TOP_SPEF=$(HANDOFF)/$(1)/dfa_cluster.spef BLOCK_SPEF=$(HANDOFF)/engine/dfa_engine.spef \
+  LIBERTY="$(VERIFY_LIBS_$(3))") \
+  $(VERIFY_PNR_CMD) verify/view_ports.tcl > $(5:.tsv=.log) 2>&1 || { tail -20 $(5:.tsv=.log); exit 1; }; \
+  echo "port slack: $(2) session, $(3) corner, $(5)"
 
-# cluster_ports: session, corner, Liberty of the view or empty, output
-cluster_ports = THREADS=$(HANDOFF_THREADS) LEVEL=cluster SESSION=$(1) CORNER=$(2) OUT=$(4) \
-  $(if $(3),NETLISTS=$(HANDOFF_PORTS)/chip.v TOP=dfa_cluster_chip TOP_SPEF= BLOCK_SPEF= \
-  LIBERTY="$(VERIFY_LIBS_$(2)) $(3)",NETLISTS="$(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/cluster/dfa_cluster.v" \
-  TOP=dfa_cluster TOP_SPEF=$(HANDOFF)/cluster/dfa_cluster.spef BLOCK_SPEF=$(HANDOFF)/engine/dfa_engine.spef \
-  LIBERTY="$(VERIFY_LIBS_$(2))") \
-  $(VERIFY_PNR_CMD) verify/view_ports.tcl > $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }; \
-  echo "port slack: $(1) session, $(2) corner, $(4)"
+# handoff_cluster: folder
+define handoff_cluster
+# The GDS must be the one merged with the engines' own layout, never their abstracts.
+$(HANDOFF)/$(1)/dfa_cluster.gds: $$(call stamp,$(BUILD)/$(1)/final.gds $(BUILD)/engine/final.gds flow/cluster/check_gds.py)
+	@mkdir -p $$(@D)
+	klayout -zz -r flow/cluster/check_gds.py -rd gds=$(BUILD)/$(1)/final.gds -rd top=dfa_cluster \
+	  -rd block_gds=$(BUILD)/engine/final.gds -rd block=dfa_engine -rd instances=8
+	cp $(BUILD)/$(1)/final.gds $$@
 
-$(HANDOFF)/cluster/dfa_cluster_%.lib: $(HANDOFF)/scratch/raw/dfa_cluster_%.lib $(HANDOFF_PORTS)/chip.v \
-    $(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/engine/dfa_engine.spef $(HANDOFF)/cluster/dfa_cluster.v \
-    $(HANDOFF)/cluster/dfa_cluster.spef \
-    $(call stamp,verify/view_ports.tcl verify/view_compare.py flow/common/view_guard.py flow/common/check_liberty.py)
-	@$(call cluster_ports,level,$*,,$(HANDOFF_PORTS)/level_$*.tsv)
-	@$(call cluster_ports,view,$*,$<,$(HANDOFF_PORTS)/raw_$*.tsv)
-	python3 flow/common/view_guard.py --lib $< --view-ports $(HANDOFF_PORTS)/raw_$*.tsv \
-	  --level-ports $(HANDOFF_PORTS)/level_$*.tsv --guard $(HANDOFF_VIEW_GUARD_PS) \
-	  --early-derate 0.95 --late-derate 1.05 --out $@.tmp
-	@$(call cluster_ports,view,$*,$@.tmp,$(HANDOFF_PORTS)/view_$*.tsv)
-	python3 verify/view_compare.py --view $(HANDOFF_PORTS)/view_$*.tsv --level $(HANDOFF_PORTS)/level_$*.tsv \
-	  --label "dfa_cluster_$*" --out $(HANDOFF_PORTS)/check_$*.txt | tail -1
-	python3 flow/common/check_liberty.py $@.tmp --timed 'west_*' 'east_*' 'match_*' 'rst_n' 'cluster_id*' 'scan_*' \
-	  --untimed 'match_data[59]' 'match_data[60]' 'match_data[61]' scan_en
-	mv $@.tmp $@
+$(HANDOFF)/$(1)/dfa_cluster.lef $(HANDOFF)/$(1)/dfa_cluster.v &: \
+    $$(call stamp,$(BUILD)/$(1)/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef flow/common/handoff.tcl)
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/$(1)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
+	  IN_DB=$(BUILD)/$(1)/final.odb DESIGN=dfa_cluster OUT_LEF=$(HANDOFF)/$(1)/dfa_cluster.lef \
+	  OUT_DIR=$(HANDOFF)/$(1) $(PNR_CMD) flow/common/handoff.tcl > $(HANDOFF)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(1).log; exit 1; }
+
+# The parasitics as sign-off extracts them, with the kit's rules and via resistances.
+$(HANDOFF)/$(1)/dfa_cluster.spef: $$(call stamp,$(BUILD)/$(1)/final.def $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
+    flow/common/extract.tcl)
+	@mkdir -p $(HANDOFF)/logs $$(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS) $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef" \
+	  IN_DEF=$(BUILD)/$(1)/final.def OUT_SPEF=$$@.tmp \
+	  $(EXTRACT_CMD) flow/common/extract.tcl > $(HANDOFF)/logs/$(1)_extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(1)_extract.log; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+# Cluster timing views, one corner a session, from the functional constraints without the
+# driving cells, with the engines' views of the same corner and the hand-off parasitics. The
+# top holds no SRAM, so the kit's cells alone join the engines' views.
+$(HANDOFF_SCRATCH_$(1))/raw/dfa_cluster_%.lib: $(HANDOFF)/$(1)/dfa_cluster.spef $(HANDOFF_CLUSTER_SDC) \
+    $$(call stamp,$(BUILD)/$(1)/final.odb $(HANDOFF_ENGINE_VIEWS)/dfa_engine_%.lib flow/cluster/views.tcl \
+    flow/cluster/setup.tcl flow/cluster/stations.tcl)
+	@mkdir -p $(HANDOFF)/logs $$(@D)
+	THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CLUSTER_OUT=$(BUILD)/$(1) \
+	  CELL_LEFS="$(CELL_LEFS)" LIBERTY="$$(subst _SS_,_$$(HANDOFF_KIT_$$*)_,$$(call kit_libs,RVT LVT))" \
+	  ENGINE_LEF=$(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef ENGINE_LIB=$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$$*.lib \
+	  CLUSTER_SDC=$(HANDOFF_CLUSTER_SDC) IN_DB=$(BUILD)/$(1)/final.odb VIEW_SPEF=$$< VIEW_CORNER=$$* VIEW_LIB=$$@.tmp \
+	  $(PNR_CMD) flow/cluster/views.tcl > $(HANDOFF)/logs/$(1)_views_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/$(1)_views_$$*.log; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+
+$(HANDOFF)/$(1)/dfa_cluster_%.lib: $(HANDOFF_SCRATCH_$(1))/raw/dfa_cluster_%.lib $(HANDOFF_PORTS)/chip.v \
+    $(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/engine/dfa_engine.spef $(HANDOFF)/$(1)/dfa_cluster.v \
+    $(HANDOFF)/$(1)/dfa_cluster.spef \
+    $$(call stamp,verify/view_ports.tcl verify/view_compare.py flow/common/view_guard.py flow/common/check_liberty.py)
+	@mkdir -p $(HANDOFF_SCRATCH_$(1))/ports
+	@$$(call cluster_ports,$(1),level,$$*,,$(HANDOFF_SCRATCH_$(1))/ports/level_$$*.tsv)
+	@$$(call cluster_ports,$(1),view,$$*,$$<,$(HANDOFF_SCRATCH_$(1))/ports/raw_$$*.tsv)
+	python3 flow/common/view_guard.py --lib $$< --view-ports $(HANDOFF_SCRATCH_$(1))/ports/raw_$$*.tsv \
+	  --level-ports $(HANDOFF_SCRATCH_$(1))/ports/level_$$*.tsv --guard $(HANDOFF_VIEW_GUARD_PS) \
+	  --early-derate 0.95 --late-derate 1.05 --out $$@.tmp
+	@$$(call cluster_ports,$(1),view,$$*,$$@.tmp,$(HANDOFF_SCRATCH_$(1))/ports/view_$$*.tsv)
+	python3 verify/view_compare.py --view $(HANDOFF_SCRATCH_$(1))/ports/view_$$*.tsv \
+	  --level $(HANDOFF_SCRATCH_$(1))/ports/level_$$*.tsv \
+	  --label "$(HANDOFF_VIEW_LABEL_$(1))_$$*" --out $(HANDOFF_SCRATCH_$(1))/ports/check_$$*.txt | tail -1
+	python3 flow/common/check_liberty.py $$@.tmp --timed 'west_*' 'east_*' 'match_*' 'rst_n' 'cluster_id*' 'scan_*' \
+	  --untimed $(HANDOFF_UNTIMED_$(1))
+	mv $$@.tmp $$@
+endef
+$(foreach folder,cluster eco,$(eval $(call handoff_cluster,$(folder))))

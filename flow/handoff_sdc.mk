@@ -25,44 +25,46 @@ HANDOFF_SDC_LIBS_fast = $(call handoff_sdc_libs,$(FAST_LIBS))
 
 # LEVEL SESSIONS
 # The cluster reads the engines as their hand-off abstract and timing view of the corner.
+# Each hand-off folder is timed as its level, so the ECO's cluster reads the cluster's
+# constraints and engine views.
 HANDOFF_SDC_LEFS_engine = $(CELL_LEFS)
 HANDOFF_SDC_LEFS_cluster = $(CELL_LEFS) $(HANDOFF)/engine/dfa_engine.lef
 HANDOFF_SDC_VIEWS_cluster_slow = $(HANDOFF)/engine/dfa_engine_slow.lib
 HANDOFF_SDC_VIEWS_cluster_typical = $(HANDOFF)/engine/dfa_engine_typical.lib
 HANDOFF_SDC_VIEWS_cluster_fast = $(HANDOFF)/engine/dfa_engine_fast.lib
 
-# Arguments: level, corner.
-handoff_sdc_inputs = $(HANDOFF)/$(1)/dfa_$(1).v $(HANDOFF)/$(1)/dfa_$(1).spef $(HANDOFF_SDC_LIBS_$(2)) \
-  $(HANDOFF_SDC_VIEWS_$(1)_$(2)) $(filter $(HANDOFF)/%,$(HANDOFF_SDC_LEFS_$(1)))
-handoff_sdc_env = THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(HANDOFF_SDC_LEFS_$(1))" \
-  LIBERTY="$(HANDOFF_SDC_LIBS_$(2)) $(HANDOFF_SDC_VIEWS_$(1)_$(2))" DESIGN=dfa_$(1) \
-  NETLIST=$(HANDOFF)/$(1)/dfa_$(1).v SPEF=$(HANDOFF)/$(1)/dfa_$(1).spef
+# Arguments: folder, corner.
+handoff_sdc_inputs = $(call handoff_design,$(1)).v $(call handoff_design,$(1)).spef $(HANDOFF_SDC_LIBS_$(2)) \
+  $(HANDOFF_SDC_VIEWS_$(HANDOFF_LEVEL_$(1))_$(2)) $(filter $(HANDOFF)/%,$(HANDOFF_SDC_LEFS_$(HANDOFF_LEVEL_$(1))))
+handoff_sdc_env = THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(HANDOFF_SDC_LEFS_$(HANDOFF_LEVEL_$(1)))" \
+  LIBERTY="$(HANDOFF_SDC_LIBS_$(2)) $(HANDOFF_SDC_VIEWS_$(HANDOFF_LEVEL_$(1))_$(2))" DESIGN=dfa_$(HANDOFF_LEVEL_$(1)) \
+  NETLIST=$(call handoff_design,$(1)).v SPEF=$(call handoff_design,$(1)).spef
 
-# handoff_sdc: level, mode, corner
+# handoff_sdc: folder, mode, corner
 define handoff_sdc
-$(HANDOFF)/$(1)/dfa_$(1)_$(2)_$(3).sdc: $$(call handoff_sdc_inputs,$(1),$(3)) \
-    $$(call stamp,sdc/$(1)_$(2).sdc flow/common/handoff_sdc.tcl)
+$(call handoff_design,$(1))_$(2)_$(3).sdc: $$(call handoff_sdc_inputs,$(1),$(3)) \
+    $$(call stamp,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc flow/common/handoff_sdc.tcl)
 	@mkdir -p $(HANDOFF)/logs
-	$$(call handoff_sdc_env,$(1),$(3)) SIGNOFF_SDC=sdc/$(1)_$(2).sdc CORNER=$(3) OUT_SDC=$$@.tmp \
+	$$(call handoff_sdc_env,$(1),$(3)) SIGNOFF_SDC=sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc CORNER=$(3) OUT_SDC=$$@.tmp \
 	  $$(HANDOFF_STA_CMD) flow/common/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; rm -f $$@.tmp; exit 1; }
 	grep '^WROTE' $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log
 	mv $$@.tmp $$@
 endef
-$(foreach level,engine cluster,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+$(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(folder),$(mode),$(corner))))))
 
 # CHECK
-# Each level, mode and corner is timed twice from the hand-off files alone, once with the
+# Each folder, mode and corner is timed twice from the hand-off files alone, once with the
 # hand-off SDC and once with the sign-off SDC, whose SDC procedures resolve the reference in the
 # same session. Worst setup and hold must agree within 0.05 ps. A session that fails
 # records its error, so that the table shows it and the check fails.
 HANDOFF_SDC_CHECK := $(CHECK_DIR)/handoff_sdc
-HANDOFF_SDC_ROWS := $(foreach level,engine cluster,$(foreach mode,$(HANDOFF_SDC_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_ROWS := $(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(folder)_$(mode)_$(corner))))
 HANDOFF_SDC_TABLE = tclsh flow/common/handoff_sdc_table.tcl
 
-# Arguments: level, mode, corner, the constraints' kind (handoff or signoff), SDC, result file.
+# Arguments: folder, mode, corner, the constraints' kind (handoff or signoff), SDC, result file.
 define handoff_sdc_session
 	@mkdir -p $(dir $(6))
 	@echo "timing $(1) $(2) $(3) with the $(4) SDC $(5)"
@@ -72,18 +74,18 @@ define handoff_sdc_session
 	  | sed 's/^/error /' > $(6)
 endef
 
-# handoff_sdc_check: level, mode, corner
+# handoff_sdc_check: folder, mode, corner
 define handoff_sdc_check
-$(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3)_handoff.txt: $(HANDOFF)/$(1)/dfa_$(1)_$(2)_$(3).sdc \
+$(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3)_handoff.txt: $(call handoff_design,$(1))_$(2)_$(3).sdc \
     $$(call handoff_sdc_inputs,$(1),$(3)) $$(call stamp,flow/common/check_handoff_sdc.tcl)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),handoff,$(HANDOFF)/$(1)/dfa_$(1)_$(2)_$(3).sdc,$$@)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),handoff,$(call handoff_design,$(1))_$(2)_$(3).sdc,$$@)
 
 $(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3)_signoff.txt: $$(call handoff_sdc_inputs,$(1),$(3)) \
-    $$(call stamp,sdc/$(1)_$(2).sdc flow/common/check_handoff_sdc.tcl)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),signoff,sdc/$(1)_$(2).sdc,$$@)
+    $$(call stamp,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc flow/common/check_handoff_sdc.tcl)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),signoff,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc,$$@)
 endef
-$(foreach level,engine cluster,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_check,$(level),$(mode),$(corner))))))
+$(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_check,$(folder),$(mode),$(corner))))))
 
 .PHONY: handoff-sdc-check handoff-sdc-bad
 handoff-sdc-check: $(foreach row,$(HANDOFF_SDC_ROWS),$(HANDOFF_SDC_CHECK)/$(row)_handoff.txt \

@@ -4,29 +4,35 @@ include tools/verify.mk
 VERIFY := $(BUILD)/verify
 VERIFY_THREADS := 2
 
-.PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad
+.PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad verify-eco verify-eco-bad
 
 verify: verify-scan verify-reset verify-flat verify-clock verify-latency
 
 # LEVEL INPUTS
 # A full sign-off run leaves each level's final netlist and parasitics under
-# build/signoff/LEVEL. Until then both are written here from the level's latest database,
+# build/signoff/RUN. Until then both are written here from the level's latest database,
 # extracted where it is routed and estimated from the placement where it is only placed.
+# The third level, eco, is the cluster after the match sequence ECO.
 VERIFY_SIGNOFF := $(BUILD)/signoff
+VERIFY_RUN_engine := engine
+VERIFY_RUN_cluster := cluster
+VERIFY_RUN_eco := cluster_eco
 VERIFY_DB_engine := $(firstword $(wildcard $(BUILD)/engine/final.odb $(BUILD)/engine/9_place.odb))
 VERIFY_DB_cluster := $(firstword $(wildcard $(BUILD)/cluster/final.odb $(BUILD)/cluster/5_place.odb))
+VERIFY_DB_eco := $(wildcard $(BUILD)/eco/final.odb)
 VERIFY_LEFS_engine = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 VERIFY_LEFS_cluster = $(VERIFY_LEFS_engine) $(CLUSTER_ENGINE_LEF)
+VERIFY_LEFS_eco = $(VERIFY_LEFS_cluster)
 
 # A sign-off run counts once it has written the netlist and every corner's parasitics.
 define verify_level
-ifeq ($(words $(wildcard $(addprefix $(VERIFY_SIGNOFF)/$(1)/,layout/final.v parasitics/SS.spef \
+ifeq ($(words $(wildcard $(addprefix $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))/,layout/final.v parasitics/SS.spef \
     parasitics/TT.spef parasitics/FF.spef))),4)
-VERIFY_NETLIST_$(1) := $(VERIFY_SIGNOFF)/$(1)/layout/final.v
-VERIFY_SPEF_$(1)_slow := $(VERIFY_SIGNOFF)/$(1)/parasitics/SS.spef
-VERIFY_SPEF_$(1)_typical := $(VERIFY_SIGNOFF)/$(1)/parasitics/TT.spef
-VERIFY_SPEF_$(1)_fast := $(VERIFY_SIGNOFF)/$(1)/parasitics/FF.spef
-VERIFY_SOURCE_$(1) := $(1) from the sign-off run in $(VERIFY_SIGNOFF)/$(1)
+VERIFY_NETLIST_$(1) := $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))/layout/final.v
+VERIFY_SPEF_$(1)_slow := $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))/parasitics/SS.spef
+VERIFY_SPEF_$(1)_typical := $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))/parasitics/TT.spef
+VERIFY_SPEF_$(1)_fast := $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))/parasitics/FF.spef
+VERIFY_SOURCE_$(1) := $(1) from the sign-off run in $(VERIFY_SIGNOFF)/$(VERIFY_RUN_$(1))
 else
 VERIFY_NETLIST_$(1) := $(VERIFY)/views/$(1)/final.v
 VERIFY_SPEF_$(1)_slow := $(VERIFY)/views/$(1)/parasitics.spef
@@ -46,12 +52,14 @@ $(VERIFY)/views/$(1)/final.v $(VERIFY)/views/$(1)/parasitics.spef &: \
 	grep '^VIEWS' $$(@D)/views.log
 endif
 endef
-$(foreach level,engine cluster,$(eval $(call verify_level,$(level))))
+$(foreach level,engine cluster eco,$(eval $(call verify_level,$(level))))
 
 VERIFY_TOP_engine := dfa_engine
 VERIFY_TOP_cluster := dfa_cluster
+VERIFY_TOP_eco := dfa_cluster
 VERIFY_NETLISTS_engine = $(VERIFY_NETLIST_engine)
 VERIFY_NETLISTS_cluster = $(VERIFY_NETLIST_engine) $(VERIFY_NETLIST_cluster)
+VERIFY_NETLISTS_eco = $(VERIFY_NETLIST_engine) $(VERIFY_NETLIST_eco)
 
 # CELL MODELS
 # The scan shift runs on functional models built from the kit's Liberty files, the reset on
@@ -88,18 +96,20 @@ $(VERIFY)/scan/$(1)/scan.log: $(VERIFY_NETLISTS_$(1)) $(VERIFY)/models/cells.v \
 	grep -q '^SCAN PASS' $$@.tmp
 	mv $$@.tmp $$@
 endef
-$(foreach level,engine cluster,$(eval $(call verify_scan,$(level))))
+$(foreach level,engine cluster eco,$(eval $(call verify_scan,$(level))))
 
 # FOUR-STATE RESET
 # rst_n is held low for the four edges that the specification asks, then the level idles.
 # Every valid output, and each lane's valid bit of west_credit, must be known from the
-# fourth low edge on.
+# fourth low edge on. After the ECO the sequence number in match_data[61:59] must be too.
 verify-reset: $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log
 	grep -h '^RESET after' $^
 
 VERIFY_RESET_FLAGS_engine :=
 VERIFY_RESET_FLAGS_cluster := --control 'west_credit[7]' --control 'west_credit[15]' --control 'west_credit[23]' \
   --control 'west_credit[31]'
+VERIFY_RESET_FLAGS_eco := $(VERIFY_RESET_FLAGS_cluster) --control 'match_data[59]' --control 'match_data[60]' \
+  --control 'match_data[61]'
 
 define verify_reset
 $(VERIFY)/reset/$(1)/reset.log: $(VERIFY_NETLISTS_$(1)) $(VERIFY)/models/kit_cells.v \
@@ -112,7 +122,7 @@ $(VERIFY)/reset/$(1)/reset.log: $(VERIFY_NETLISTS_$(1)) $(VERIFY)/models/kit_cel
 	grep -q '^RESET PASS' $$@.tmp
 	mv $$@.tmp $$@
 endef
-$(foreach level,engine cluster,$(eval $(call verify_reset,$(level))))
+$(foreach level,engine cluster eco,$(eval $(call verify_reset,$(level))))
 
 # FLAT TIMING
 # Both levels' netlists and parasitics in one session, the engines' by instance path,
@@ -137,23 +147,30 @@ VERIFY_OUTPUT_BUDGET_scan_shift := 8000
 VERIFY_TIMING_ENV = VERIFY_DIR=verify THREADS=$(VERIFY_THREADS)
 VERIFY_INPUTS_engine = INPUTS="$(VERIFY_SOURCE_engine)"
 VERIFY_INPUTS_cluster = INPUTS="$(VERIFY_SOURCE_engine); $(VERIFY_SOURCE_cluster)"
+VERIFY_INPUTS_eco = INPUTS="$(VERIFY_SOURCE_engine); $(VERIFY_SOURCE_eco)"
 
-verify-flat: $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(VERIFY)/flat/$(mode)_$(corner)/summary.txt))
+VERIFY_FLAT_cluster := $(VERIFY)/flat
+VERIFY_FLAT_eco := $(VERIFY)/flat/eco
+verify_flat_reports = $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,\
+  $(VERIFY_FLAT_$(1))/$(mode)_$(corner)/summary.txt))
+
+verify-flat: $(call verify_flat_reports,cluster)
 	grep -h '^flat\|^FLAT' $^
 
-# verify_flat: mode, corner
+# verify_flat: top level, mode, corner
 define verify_flat
-$(VERIFY)/flat/$(1)_$(2)/summary.txt: $(VERIFY_NETLISTS_cluster) $(VERIFY_SPEF_engine_$(2)) $(VERIFY_SPEF_cluster_$(2)) \
-    $(call stamp,verify/flat_timing.tcl verify/load_levels.tcl $(VERIFY_SDC_$(1)))
+$(VERIFY_FLAT_$(1))/$(2)_$(3)/summary.txt: $(VERIFY_NETLISTS_$(1)) $(VERIFY_SPEF_engine_$(3)) $(VERIFY_SPEF_$(1)_$(3)) \
+    $(call stamp,verify/flat_timing.tcl verify/load_levels.tcl $(VERIFY_SDC_$(2)))
 	@mkdir -p $$(@D)
-	$(VERIFY_TIMING_ENV) $(VERIFY_INPUTS_cluster) TOP=dfa_cluster MODE=$(1) CORNER=$(2) REPORT_DIR=$$(@D) \
-	  NETLISTS="$(VERIFY_NETLISTS_cluster)" TOP_SPEF=$(VERIFY_SPEF_cluster_$(2)) \
-	  BLOCK_SPEF=$(VERIFY_SPEF_engine_$(2)) SDC=$(VERIFY_SDC_$(1)) LIBERTY="$$(VERIFY_LIBS_$(2))" \
-	  BUDGETS="$(VERIFY_BUDGETS_$(1))" OUTPUT_BUDGET=$(VERIFY_OUTPUT_BUDGET_$(1)) \
+	$(VERIFY_TIMING_ENV) $(VERIFY_INPUTS_$(1)) TOP=dfa_cluster MODE=$(2) CORNER=$(3) REPORT_DIR=$$(@D) \
+	  NETLISTS="$(VERIFY_NETLISTS_$(1))" TOP_SPEF=$(VERIFY_SPEF_$(1)_$(3)) \
+	  BLOCK_SPEF=$(VERIFY_SPEF_engine_$(3)) SDC=$(VERIFY_SDC_$(2)) LIBERTY="$$(VERIFY_LIBS_$(3))" \
+	  BUDGETS="$(VERIFY_BUDGETS_$(2))" OUTPUT_BUDGET=$(VERIFY_OUTPUT_BUDGET_$(2)) \
 	  $(VERIFY_PNR_CMD) verify/flat_timing.tcl > $$(@D)/timing.log 2>&1 \
 	  || { sed -n '/^flat/,$$$$p' $$@ 2>/dev/null || tail -20 $$(@D)/timing.log; mv -f $$@ $$(@D)/failed.txt; exit 1; }
 endef
-$(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(eval $(call verify_flat,$(mode),$(corner)))))
+$(foreach level,cluster eco,$(foreach mode,func scan_shift,$(foreach corner,slow typical fast,\
+  $(eval $(call verify_flat,$(level),$(mode),$(corner))))))
 
 # CLOCK INSERTION AND SKEW
 # Each level's registers; at the cluster also those on both sides of each engine boundary
@@ -161,8 +178,10 @@ $(foreach mode,func scan_shift,$(foreach corner,slow typical fast,$(eval $(call 
 VERIFY_PORT_GROUPS_engine := input {chunk_* rst_n match_ready credit_ready} - \
   output - {match_valid match_data* credit_valid credit_context*}
 VERIFY_PORT_GROUPS_cluster := west {west_*} {west_credit*} east {east_credit* match_ready} {east_* match_*}
+VERIFY_PORT_GROUPS_eco := $(VERIFY_PORT_GROUPS_cluster)
 VERIFY_SDC_engine := sdc/engine_func.sdc
 VERIFY_SDC_cluster := sdc/cluster_func.sdc
+VERIFY_SDC_eco := sdc/cluster_func.sdc
 
 verify-clock: $(foreach level,engine cluster,$(foreach corner,slow fast,$(VERIFY)/clock/$(level)_$(corner)/summary.txt))
 	grep -h '^clock\|^CLOCK' $^
@@ -174,12 +193,12 @@ $(VERIFY)/clock/$(1)_$(2)/summary.txt: $(VERIFY_NETLISTS_$(1)) $(VERIFY_SPEF_eng
 	@mkdir -p $$(@D)
 	$(VERIFY_TIMING_ENV) $(VERIFY_INPUTS_$(1)) TOP=$(VERIFY_TOP_$(1)) CORNER=$(2) REPORT_DIR=$$(@D) \
 	  NETLISTS="$(VERIFY_NETLISTS_$(1))" TOP_SPEF=$(VERIFY_SPEF_$(1)_$(2)) \
-	  BLOCK_SPEF=$(if $(filter cluster,$(1)),$(VERIFY_SPEF_engine_$(2))) SDC=$(VERIFY_SDC_$(1)) \
+	  BLOCK_SPEF=$(if $(filter-out engine,$(1)),$(VERIFY_SPEF_engine_$(2))) SDC=$(VERIFY_SDC_$(1)) \
 	  LIBERTY="$$(VERIFY_LIBS_$(2))" PORT_GROUPS="$(VERIFY_PORT_GROUPS_$(1))" \
 	  $(VERIFY_PNR_CMD) verify/clock_skew.tcl > $$(@D)/clock.log 2>&1 \
 	  || { cat $$@ 2>/dev/null || tail -20 $$(@D)/clock.log; mv -f $$@ $$(@D)/failed.txt; exit 1; }
 endef
-$(foreach level,engine cluster,$(foreach corner,slow fast,$(eval $(call verify_clock,$(level),$(corner)))))
+$(foreach level,engine cluster eco,$(foreach corner,slow fast,$(eval $(call verify_clock,$(level),$(corner)))))
 
 # LATENCIES
 # The testbench's latency run, with a probe bound into it that counts the edges at which
@@ -187,12 +206,23 @@ $(foreach level,engine cluster,$(foreach corner,slow fast,$(eval $(call verify_c
 verify-latency: $(VERIFY)/latency/report.txt
 	cat $<
 
-$(VERIFY)/latency/report.txt: $(call stamp,$(shell cat tb/files.f) tb/files.f verify/latency_probe.sv verify/latency_check.py)
+# verify_latency: report folder, file list, its inputs
+define verify_latency
+$(1)/report.txt: $(3) $(call stamp,verify/latency_probe.sv verify/latency_check.py)
+	@mkdir -p $$(@D)
+	$$(VERIFY_BENCH_SIM_CMD) -f $(2) verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 \
+	  > $$(@D)/latency.log 2>&1 || { tail -25 $$(@D)/latency.log; exit 1; }
+	python3 verify/latency_check.py $$(@D)/latency.log > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(eval $(call verify_latency,$(VERIFY)/latency,tb/files.f,$(call stamp,$(shell cat tb/files.f) tb/files.f)))
+
+# The ECO's run takes every file of the list from the patched copy, testbench included.
+$(VERIFY)/latency/eco/files.f: $(ECO_APPLIED)
 	@mkdir -p $(@D)
-	$(VERIFY_BENCH_SIM_CMD) -f tb/files.f verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 \
-	  > $(@D)/latency.log 2>&1 || { tail -25 $(@D)/latency.log; exit 1; }
-	python3 verify/latency_check.py $(@D)/latency.log > $@.tmp || { cat $@.tmp; exit 1; }
-	mv $@.tmp $@
+	sed 's#^#$(ECO_SRC)/#' $(ECO_SRC)/tb/files.f > $@
+
+$(eval $(call verify_latency,$(VERIFY)/latency/eco,$(VERIFY)/latency/eco/files.f,$(VERIFY)/latency/eco/files.f))
 
 # BAD INPUTS
 # Each check once more on an input it must refuse. The target fails if any of them passes.
@@ -242,3 +272,37 @@ verify-bad: $(VERIFY_NETLIST_engine) $(VERIFY_NETLISTS_cluster) $(VERIFY)/models
 	@echo "latency: a run log whose engine 5 wrote its context store at the fifth edge"
 	if python3 verify/latency_check.py tests/cases/latency_late_store.log; then exit 1; fi
 	@echo "every check refused its bad input"
+
+# MATCH SEQUENCE ECO
+# The same checks on the cluster after the ECO, with the engine's own netlist and parasitics
+# below it. The reset also holds match_data[61:59] known, and the latencies come from the
+# patched testbench and RTL. make verify leaves the ECO out.
+VERIFY_CLOCK_eco := $(foreach corner,slow fast,$(VERIFY)/clock/eco_$(corner)/summary.txt)
+
+verify-eco: $(VERIFY)/scan/eco/scan.log $(VERIFY)/reset/eco/reset.log $(call verify_flat_reports,eco) \
+    $(VERIFY_CLOCK_eco) $(VERIFY)/latency/eco/report.txt
+	grep -h '^SCAN chains' $(VERIFY)/scan/eco/scan.log
+	grep -h '^RESET after' $(VERIFY)/reset/eco/reset.log
+	grep -h '^flat\|^FLAT' $(call verify_flat_reports,eco)
+	grep -h '^clock\|^CLOCK' $(VERIFY_CLOCK_eco)
+	cat $(VERIFY)/latency/eco/report.txt
+
+# ECO BAD INPUTS
+verify-eco-bad: $(VERIFY_NETLISTS_eco) $(VERIFY)/models/kit_cells.v $(VERIFY)/reset/eco/reset.log \
+    $(VERIFY)/latency/eco/files.f
+	@mkdir -p $(VERIFY_BAD)
+	@echo "reset: the counter flop driving match_data[60] holds its own value in place of its reset logic"
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_eco) $(VERIFY_BAD)/eco_reset.v --module dfa_cluster \
+	  --no-reset 'match_data[60]'
+	sed 's#^$(VERIFY_NETLIST_eco)$$#$(VERIFY_BAD)/eco_reset.v#' $(VERIFY)/reset/eco/files.f > $(VERIFY_BAD)/eco_reset.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/eco_reset.f --top reset_x_tb > $(VERIFY_BAD)/eco_reset.log 2>&1; then \
+	  exit 1; fi
+	grep -m 3 '^RESET' $(VERIFY_BAD)/eco_reset.log
+	@echo "latency: the patched testbench on the frozen RTL, whose match_data[61:59] stays 0"
+	sed 's#^$(ECO_SRC)/rtl/#rtl/#' $(VERIFY)/latency/eco/files.f > $(VERIFY_BAD)/eco_latency.f
+	$(VERIFY_BENCH_SIM_CMD) -f $(VERIFY_BAD)/eco_latency.f verify/latency_probe.sv --top dfa_cluster_tb \
+	  +test=latency --seed 1 > $(VERIFY_BAD)/eco_latency.log 2>&1 || true
+	if python3 verify/latency_check.py $(VERIFY_BAD)/eco_latency.log > $(VERIFY_BAD)/eco_latency.txt; then exit 1; fi
+	grep -m 1 'sequence number' $(VERIFY_BAD)/eco_latency.log
+	grep '^MISS\|^LATENCY' $(VERIFY_BAD)/eco_latency.txt
+	@echo "every ECO check refused its bad input"

@@ -22,7 +22,7 @@ proc read_result {file} {
 puts [format "%-8s %-11s %-8s %14s %14s %8s %14s %14s %8s" level mode corner \
   "setup signoff" "setup handoff" diff "hold signoff" "hold handoff" diff]
 foreach row $rows {
-  if {![regexp {^(engine|cluster)_(func|scan_shift)_(slow|typical|fast)$} $row -> level mode corner]} {
+  if {![regexp {^(engine|cluster|eco)_(func|scan_shift)_(slow|typical|fast)$} $row -> level mode corner]} {
     error "unknown row $row"
   }
   set signoff [read_result $folder/${row}_signoff.txt]
