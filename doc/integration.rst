@@ -339,6 +339,12 @@ groups' y coordinates mirror too. Every register of either level lies within
 45 um of wire of a group, the distance that a spare of X1 drive covers at the
 slow corner without a repeater.
 
+Release 1.4 uses 15 cells of the top's group 5 for the match sequence number:
+``flop_0`` to ``flop_2``, ``buf_0``, ``nand2_0`` to ``nand2_3``, ``nor2_0``,
+``inv_0``, ``inv_1``, ``xor2_0``, ``xnor2_0``, ``xnor2_1`` and ``oai21_0``.
+Group 5 keeps one flip-flop, the clock gate and 12 gates; every other group
+is whole.
+
 Hand-off views
 --------------
 
@@ -346,6 +352,9 @@ Hand-off views
 build/handoff/, one folder for each level, with a SHA1SUMS file over them.
 It checks that the cluster's GDS holds the engine's own layout eight times and
 that every timing view times its ports, and stops if an input is missing.
+The cluster of release 1.4, after the match sequence ECO, gets the same
+cluster views from its own routed database in build/handoff/eco/, under the
+same file names and with the same checks.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +395,13 @@ that every timing view times its ports, and stops if an input is missing.
        flow/common/check_liberty.py
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 
-The SRAMs have no layout and stay black boxes in both GDS files.
+The SRAMs have no layout and stay black boxes in every GDS file.
+
+The ECO keeps the ports, pins and outline of release 1.3 and does not change
+the engine, so the engine's views in build/handoff/engine/ serve both
+clusters. In release 1.3 ``match_data[61:59]`` are tied to 0 and have no arcs
+in the cluster's timing views. After the ECO they carry the sequence number,
+and the Liberty check requires arcs on them in every corner.
 
 Using the views
 ~~~~~~~~~~~~~~~

@@ -237,3 +237,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - flat +83.8 / +9.9 ps; 7,953 top cells, 479 hold cells
+   * - ECO of release 1.4 on release 1.3's routed cluster, working build (``eco_sequence_1``)
+     - ECO sign-off, all passed but record (no row yet)
+     - +103.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 0 cells added, removed or moved; 25 nets rerouted; flat +81.7 / +9.5 ps
