@@ -237,6 +237,14 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - flat +83.8 / +9.9 ps; 7,953 top cells, 479 hold cells
+   * - release 1.3, make signoff, --release and make handoff on bb87e19 (``release_4``)
+     - sign-off, PASS at both levels, release bars
+     - +37.7 / +103.9
+     - 0
+     - +12.6 / +12.9
+     - 0
+     - 0
+     - flat +81.2 / +9.7 ps; 8,099 top cells (192 spare), 372 hold cells
    * - ECO of release 1.4 on release 1.3's routed cluster, working build (``eco_sequence_1``)
      - ECO sign-off, all passed but record (no row yet)
      - +103.6

@@ -5,33 +5,33 @@ cluster,bench_cycles,4160
 cluster,bench_latency_west_to_east,4
 cluster,bench_long_rows_gbps,49.055
 cluster,bench_throughput_gbps,57.606
-cluster,cell_area_um2,1185.78
+cluster,cell_area_um2,1209.09
 cluster,core_area_um2,8735.58
 cluster,die_area_um2,123378
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,0.009312
+cluster,hold_slack_ns,0.012869
 cluster,period_ns,1.111
-cluster,power_mw,173.482
-cluster,setup_slack_ns,0.10443
-cluster,synth_cells,4890
+cluster,power_mw,173.968
+cluster,setup_slack_ns,0.103854
+cluster,synth_cells,4895
 cluster,timed_endpoints,11532
-cluster,wire_length_um,152060
+cluster,wire_length_um,151592
 engine,bench_accept_all_cluster_gbps,7.201
 engine,bench_accept_all_engine_gbps,7.201
 engine,bench_cycles,4160
 engine,bench_latency_west_to_east,4
 engine,bench_long_rows_gbps,49.055
 engine,bench_throughput_gbps,57.606
-engine,cell_area_um2,3188.11
+engine,cell_area_um2,3242.02
 engine,core_area_um2,12416.6
 engine,die_area_um2,13107.7
 engine,excepted_endpoints,0
 engine,exceptions,2
-engine,hold_slack_ns,0.013146
+engine,hold_slack_ns,0.012587
 engine,period_ns,1.111
-engine,power_mw,21.1466
-engine,setup_slack_ns,0.028952
+engine,power_mw,21.2055
+engine,setup_slack_ns,0.037735
 engine,synth_cells,12624
 engine,timed_endpoints,25840
-engine,wire_length_um,125630
+engine,wire_length_um,126316
