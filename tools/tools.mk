@@ -28,6 +28,9 @@ HANDOFF_STA_CMD = openroad -no_splash -no_init -exit
 # PICTURES
 # The router draws no pictures, so the open layout viewer renders a DEF.
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+# Highlighting nets and cells needs the viewer's GUI session, offscreen; such a script
+# ends with its own exit, and one that hangs is stopped after ten minutes.
+VIEW_GUI_CMD = QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init
 
 # SIMULATION
 SIM_CMD = poppy sim
