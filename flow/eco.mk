@@ -71,3 +71,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(call stamp,flow/cluster/gds_merge.p
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
+
+# PICTURE
+# The ECO's area of the routed cluster, committed with its run record. The viewer's GUI
+# session ends with status 0 even where the script exits with 1, so the rule also reads
+# the script's log: an error line, or no PICTURE line, fails it.
+doc/images/eco_sequence.png: $(ECO_DIR)/final.odb $(call stamp,flow/eco/picture.tcl)
+	@mkdir -p $(@D)
+	rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" ENGINE_LEF=$(CLUSTER_ENGINE_LEF) \
+	  ECO_DEF=$(ECO_DIR)/final.def PICTURE=$@ $(VIEW_GUI_CMD) flow/eco/picture.tcl \
+	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; rm -f $@; exit 1; }
+	! grep -i '^error' $(ECO_DIR)/logs/picture.log || { rm -f $@; exit 1; }
+	grep '^PICTURE' $(ECO_DIR)/logs/picture.log
+	test -s $@
