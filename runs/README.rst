@@ -253,3 +253,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - 0 cells added, removed or moved; 25 nets rerouted; flat +81.7 / +9.5 ps
+   * - release 1.4, make signoff, --release and make handoff on 8b2d55f (``release_5``)
+     - sign-off, PASS at both levels and of the ECO, release bars
+     - +37.7 / +103.9 / +103.6
+     - 0
+     - +12.6 / +12.9 / +12.9
+     - 0
+     - 0
+     - ECO: 0 cells added, removed or moved, 25 nets rerouted, frozen 5 of 5; flat +81.7 / +9.5 ps; hand-off 18 SDC rows within 0.05 ps

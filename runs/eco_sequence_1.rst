@@ -39,6 +39,22 @@ port), M3's scan enable net, and the chain right after M3's valid register::
    ECO 25 nets changed
    ECO route: overflow 0.0 edges 0 violations 0 setup 120.89 hold 13.09 tns 0.0
 
+.. figure:: ../doc/images/eco_sequence.png
+   :width: 640
+   :alt: The east end of the spine after the ECO, spare group 5 and the new nets highlighted
+
+   The east end of the spine after the ECO, from x = 317 um to the die's east
+   edge, as ``make doc/images/eco_sequence.png`` draws it from the release
+   1.4 run's routed DEF (``flow/eco/picture.tcl``), with the routing layers
+   hidden. The outlined boxes are the stations' fences: pass 2, the east
+   credit forward register and the egress above and below the middle row,
+   tap 3, station M3 and collector 3 in it. Group 5's 29 cells and its three
+   ties (yellow) stand in the middle row beside tap 3, west of M3. The 15
+   nets that the ECO script created (green, ``eco_*``) join the counter's
+   cells, and run from its flip-flops to the output buffers of
+   ``match_data[61:59]`` at the east edge and to the next flip-flop of the
+   scan chain in M3.
+
 What failed on the way
 ----------------------
 
@@ -139,6 +155,7 @@ Not checked
 
 - The counter's three faults (``tests/faults/eco_*.patch``: counting a
   waiting record, no clear, a clear from ``rst_n`` two edges early) were not
-  in this sign-off run; the release run's ECO sign-off runs them.
+  in this sign-off run. A run of the ``faults`` check alone in the same build
+  caught all three (``PASS faults 3 of 3 items passed``).
 - The ECO's views in the hand-off are built by ``make handoff`` of the
   release run.

@@ -17,6 +17,24 @@ cluster,setup_slack_ns,0.103854
 cluster,synth_cells,4895
 cluster,timed_endpoints,11532
 cluster,wire_length_um,151592
+cluster_eco,bench_accept_all_cluster_gbps,7.201
+cluster_eco,bench_accept_all_engine_gbps,7.201
+cluster_eco,bench_cycles,4160
+cluster_eco,bench_latency_west_to_east,4
+cluster_eco,bench_long_rows_gbps,49.055
+cluster_eco,bench_throughput_gbps,57.606
+cluster_eco,cell_area_um2,1209.09
+cluster_eco,core_area_um2,8735.58
+cluster_eco,die_area_um2,123378
+cluster_eco,excepted_endpoints,0
+cluster_eco,exceptions,2
+cluster_eco,hold_slack_ns,0.012868
+cluster_eco,period_ns,1.111
+cluster_eco,power_mw,173.98
+cluster_eco,setup_slack_ns,0.103602
+cluster_eco,synth_cells,4909
+cluster_eco,timed_endpoints,11550
+cluster_eco,wire_length_um,151788
 engine,bench_accept_all_cluster_gbps,7.201
 engine,bench_accept_all_engine_gbps,7.201
 engine,bench_cycles,4160
