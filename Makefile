@@ -3,7 +3,33 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 THREADS := 6
+
+# SPEED GRADES
+# The 900 MHz grade builds in build/, the 1 GHz grade (GRADE=1g) in build/1g, from the
+# same flow with its own constraints, RTL and sign-off levels. GRADE_LEVEL is the suffix
+# of the grade's level names (signoff/engine_1g.toml) and of its constraint files.
+GRADE ?= 900m
+ifeq ($(GRADE),900m)
 BUILD := build
+GRADE_LEVEL :=
+GRADE_PERIOD_PS := 1111
+else ifeq ($(GRADE),1g)
+BUILD := build/1g
+GRADE_LEVEL := _1g
+GRADE_PERIOD_PS := 1000
+else
+$(error GRADE is 900m or 1g, not $(GRADE))
+endif
+
+# level_sdc: level, mode. The functional constraints are the grade's own; scan shift runs
+# at 100 MHz in both grades and shares its constraints.
+level_sdc = sdc/$(1)$(if $(filter func,$(2)),$(GRADE_LEVEL))_$(2).sdc
+
+# The grade's RTL: the 900 MHz grade's frozen sources in rtl/, where rtl_1g/ holds no file
+# of the same name.
+GRADE_RTL_DIR := $(if $(GRADE_LEVEL),rtl$(GRADE_LEVEL))
+grade_rtl = $(foreach file,$(1),$(if $(and $(GRADE_RTL_DIR),$(wildcard $(GRADE_RTL_DIR)/$(notdir $(file)))),\
+  $(GRADE_RTL_DIR)/$(notdir $(file)),$(file)))
 
 include tools/tools.mk
 

@@ -758,6 +758,199 @@ Layout
   group and the port buffers' old tie net). Fill is held as it is, so the
   base layers do not change. No cell is added, removed or moved.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is a second base-layer revision of the cluster for a payload
+spine clocked at 1.000 ns. It drops into the chip's floorplan in place of the
+900 MHz grade: the same outlines (85.32 x 153.63 um engine, 363.53 x 339.39
+um cluster), the cluster's pins by name, layer and place, the same layers and
+the same latencies in cycles. It carries release 1.4's sequence number in its
+RTL from synthesis on. Everything else that the specification asks holds for
+it as for the 900 MHz grade. It is built by the same flow with ``GRADE=1g``
+in ``build/1g``, and signed off as the levels ``engine_1g`` and
+``cluster_1g``. The 900 MHz grade, its RTL in ``rtl/`` and its ECO stay as
+they are.
+
+Gap
+~~~
+
+We timed release 1.4's routed engine, its routed cluster and both flat at
+1.000 ns with the grade's constraints, and sorted every endpoint under 60 ps
+of slack by class (run record 1 GHz gap). The engine's loop, which the
+900 MHz grade left with over a tenth of the period to spare, is not short.
+
+.. list-table:: Release 1.4 at 1.000 ns, slow corner, func
+   :header-rows: 1
+
+   * - Class
+     - Worst slack
+     - Endpoints under 0 / 60 ps
+   * - engine: ``credit_ready`` into the credit port
+     - -3.0 ps
+     - 3 / 33
+   * - engine: ``match_ready`` into the queue and its clock gates
+     - -0.9 ps
+     - 1 / 77
+   * - engine: loop, SRAM reads, compare, select, default mux
+     - +58.5 ps and more
+     - 0 / 1
+   * - engine: valids and ``scan_out`` out
+     - +34.6 ps
+     - 0 / 3
+   * - top: ``cluster_id`` to the taps' clock gates
+     - -7.8 ps (flat -29.3 ps)
+     - 1 / 4 (flat 2 / 4)
+   * - top: ``match_ready`` to station M3
+     - +32.2 ps (flat)
+     - 0 / 5
+   * - engine to engine through the stations
+     - over +60 ps (flat)
+     - 0 / 0
+
+Scan shift runs at 100 MHz in both grades and is not affected. Hold checks do
+not depend on the period, so hold changes only where the flow sizes cells
+for the shorter period.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+- The ready inputs of the engine miss by a few ps against a budget that
+  scales with the period. The flow repairs these paths at 1.000 ns from
+  synthesis on, and the queue's and credit port's logic behind the pin is
+  two to three gates, so no RTL change is planned. If the routed engine
+  still misses, the next step is a smaller share for the top (see Port
+  budgets below), then LVT on these cones, before any change that would
+  register the ready.
+- ``cluster_id`` runs from its west pin through the ingress's cluster compare
+  to the deliver enables of the taps' clock gates, up to 300 um east. A
+  clock gate is clocked ahead of its registers, and flat timing counts the
+  input from the mean arrival of all registers, the engines' included, which
+  costs another 21 ps. The RTL registers ``cluster_id`` once at the ingress
+  (``cluster_id_q``), so the port's paths end at two registers by the west
+  edge. The port is static while out of reset and every register that reads
+  it leaves reset at least one edge after ``rst_n`` rises, so the copy holds
+  the port's value from the first edge that any of them takes, and no cycle
+  count changes.
+- The loop keeps its eight cycles and its stages. No retiming is needed.
+- The valids and ``scan_out`` keep their registered outputs.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is the frozen RTL with two files replaced from ``rtl_1g/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Difference from the frozen RTL
+     - Reason
+   * - ``dfa_cluster.sv``
+     - the sequence counter on ``match_data[61:59]``, as in release 1.4
+     - release 1.4's function
+   * - ``dfa_cluster.sv``
+     - ``cluster_id_q``, read by the ingress, the match stations and the
+       west credit lanes in place of the port
+     - ``cluster_id`` to the taps' clock gates, -29.3 ps flat at 1.000 ns
+   * - ``dfa_match_station.sv``
+     - a comment on bits 61:59
+     - release 1.4's text
+
+The engine's RTL is unchanged. The testbench is the frozen one with
+``eco/tb.patch`` applied, run at 1.000 ns, with the frozen reference model.
+
+Port budgets
+~~~~~~~~~~~~
+
+The cluster's port delays stay in ps (445 and 555 ps), since the wires to the
+next cluster, the packet buffer and the aggregator keep their length. Its
+ports therefore lose the whole 111 ps of the shorter period. The engine's
+budgets are scaled with the period, but for ``scan_out``, whose wire to the
+west edge keeps its length.
+
+.. list-table:: Engine budgets of the 1 GHz grade
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - 900 MHz
+     - 1 GHz
+     - Measured at 1.000 ns (release 1.4, flat)
+   * - ``chunk_*``, ``rst_n``, ``scan_in``
+     - in
+     - 555 ps
+     - 500 ps
+     - 390.1 ps used (``rst_n``)
+   * - ``match_ready``, ``credit_ready``
+     - in
+     - 722 ps
+     - 650 ps
+     - 572.8 ps used
+   * - ``match_data``, ``credit_context``
+     - out
+     - 555 ps
+     - 500 ps
+     - 221.5 ps inside the engine, 200.1 ps in the top
+   * - ``match_valid``, ``credit_valid``
+     - out
+     - 850 ps
+     - 765 ps
+     - 146.6 ps inside the engine, 565.6 ps in the top
+   * - ``scan_out``
+     - out
+     - 780 ps
+     - 720 ps
+     - 223.8 ps inside the engine, 683.6 ps in the top
+
+On the path from one engine's valid through a station to the other engine's
+ready, (1000 - 765) + top + (1000 - 650) must stay within 1000 - 35 ps, which
+leaves the top 380 ps, against 347 ps measured on release 1.4. The engine
+keeps 200 ps from its valid register to the pin (147 ps measured) and 315 ps
+from its ready pin to the queue and credit registers (318 ps measured, the
+class above). ``scan_out`` needs 224 + 684 ps of 965, and the split leaves
+the engine 245 ps and the top 720 ps. Flat timing checks every budget in all
+eight placements, as in the 900 MHz grade.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The flow maps and repairs with RVT and LVT cells, as in the 900 MHz grade,
+and no class above needs SLVT. The SLVT budget of each level is therefore 0%,
+against the specification's 28%. The floorplan check's ``slvt_share`` item
+counts SLVT cells by level on every placed and routed DEF and fails above
+28% (bad case ``engine_slvt_share``). If a class does need SLVT after the
+layout, it is given to that class's cones alone by a swap in the repair
+stage, and the share is counted again.
+
+Clock tree
+~~~~~~~~~~
+
+The trees keep their structure and targets. Sign-off's window for
+registers on port paths is 5% of the period, 50 ps at 1 GHz against
+55.5 ps. The top clocks the registers behind the west, east-credit and reset
+inputs 40 ps ahead of its mean, which stays inside the smaller window with
+10 ps to spare. Hold repair at the fast corner keeps its margins, since the
+tree's insertion does not change with the period.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, by 1.111, and leakage stays, since no
+SLVT is planned. We expect about 190 mW for the cluster against 174 mW, and
+static IR drop to grow in the same ratio, to about 0.62% in the engine and
+1.5% at the top, inside their 1% and 2% shares of the 3% limit. These are
+estimates until the grade's sign-off runs.
+
+Utilization
+~~~~~~~~~~~
+
+The engine synthesized at 1.000 ns has 13,457 cells and 6,683 um2 of cells
+against 12,627 cells and 6,616 um2 at 1.111 ns, so its starting utilization
+on the unchanged outline rises from 54.0% to about 54.6% (estimate from the
+cell area, until the floorplan check measures it). The count grows by 6.6%
+and the area by 1.0%.
+
 Budgets
 -------
 

@@ -2,7 +2,8 @@
 # The function checks of both levels with coverage and mutants, the engine's flow
 # through placement with its equivalence proof, the early constraint checks of both
 # levels and the floorplan targets. From a clean checkout the cluster is placed on
-# the engine's stand-in view, since the engine is not routed here.
+# the engine's stand-in view, since the engine is not routed here. The 1 GHz grade's
+# function checks follow those of the match sequence ECO.
 
 CHECK_DIR := $(BUILD)/check
 CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -12,18 +13,24 @@ CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 check:
 	$(MAKE) check-function
 	$(MAKE) eco-function
+	$(MAKE) GRADE=1g check-function
 	$(MAKE) check-engine
 	$(MAKE) check-cluster
 
-check-function:
-	signoff run signoff/engine.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/engine_function
-	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/cluster_function
+# The grade's sign-off levels.
+ENGINE_LEVEL := engine$(GRADE_LEVEL)
+CLUSTER_LEVEL := cluster$(GRADE_LEVEL)
+
+# The 1 GHz grade's bench is the frozen one with the match sequence ECO's patch.
+check-function: $(if $(GRADE_LEVEL),eco-sources)
+	signoff run signoff/$(ENGINE_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/engine_function
+	signoff run signoff/$(CLUSTER_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/cluster_function
 
 check-engine: engine-place engine-equivalence floorplan-engine
-	signoff run signoff/engine.toml --early $(ENGINE_DIR)/9_place.def --out $(CHECK_DIR)/engine_early
+	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE_DIR)/9_place.def --out $(CHECK_DIR)/engine_early
 
 check-cluster: cluster-place floorplan-cluster
-	signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/5_place.def --out $(CHECK_DIR)/cluster_early
+	signoff run signoff/$(CLUSTER_LEVEL).toml --early $(CLUSTER_DIR)/5_place.def --out $(CHECK_DIR)/cluster_early
 
 floorplan-engine: $(BUILD)/engine/9_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS)" CHECK_LEVEL=engine \
@@ -107,24 +114,41 @@ spares-routed: $(BUILD)/engine/final.odb $(BUILD)/cluster/final.odb
 	  || { grep -E '^(PASS|FAIL|Error)' $(CLUSTER_DIR)/logs/check_spares.log; exit 1; }
 	grep -E '^(PASS|FAIL|SPARE|UTILIZATION)' $(CLUSTER_DIR)/logs/check_spares.log
 
-# SIGN-OFF OF BOTH LEVELS
-# Every level from its sources to GDS, the sign-off command on the engine and then on the
-# cluster, and the project's own checks. The cluster reads the routed engine's views, so it
-# is built in a make call after the engine's. The match sequence ECO follows on the routed
-# cluster with its own sign-off run and checks. SIGNOFF_ARGS sets the cores, and --record
-# there renews runs/signoff.csv from this run.
-SIGNOFF_ARGS ?= -j 9
+# SIGN-OFF OF BOTH GRADES
+# make signoff builds and signs off both grades side by side, each in a make call of its
+# own: the 900 MHz grade in build/ and the 1 GHz grade in build/1g. In each, every level
+# from its sources to GDS, the sign-off command on the engine and then on the cluster, and
+# the project's own checks. The cluster reads the routed engine's views, so it is built in
+# a make call after the engine's. In the 900 MHz grade the match sequence ECO follows on
+# the routed cluster with its own sign-off run and checks. SIGNOFF_ARGS sets the cores of
+# each sign-off run, and --record there renews runs/signoff.csv from this run; the runs
+# that record then take turns on a lock, since each rewrites that file.
+SIGNOFF_ARGS ?= -j 6
+SIGNOFF_LOCK := build/signoff.lock
+signoff_run = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOCK)) \
+  signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
+
+.PHONY: signoff-grade signoff-900m signoff-1g
 signoff:
+	@mkdir -p build
+	$(MAKE) -j 2 signoff-900m signoff-1g
+
+signoff-900m signoff-1g: signoff-%:
+	$(MAKE) GRADE=$* signoff-grade
+
+signoff-grade:
 	$(MAKE) engine
 	$(MAKE) cluster
-	signoff run signoff/engine.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/engine
-	signoff run signoff/cluster.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cluster
+	$(call signoff_run,$(ENGINE_LEVEL))
+	$(call signoff_run,$(CLUSTER_LEVEL))
 	$(MAKE) verify
 	$(MAKE) spares-routed
+ifeq ($(GRADE),900m)
 	$(MAKE) eco-synth eco-route eco-gds
 	$(ECO_LINK_CHECK)
-	signoff run signoff/cluster_eco.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cluster_eco
+	$(call signoff_run,cluster_eco)
 	$(MAKE) verify-eco
+endif
 
 # README PICTURE
 # A small picture of the routed cluster, committed with the README.
@@ -158,18 +182,26 @@ handoff_design = $(HANDOFF)/$(1)/dfa_$(HANDOFF_LEVEL_$(1))
 handoff_views = $(addprefix $(call handoff_design,$(1)),.gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_func_$(corner).sdc _scan_shift_$(corner).sdc _$(corner).lib))
 
+# The 900 MHz grade's hand-off holds the ECO's cluster as well; the 1 GHz grade's has the
+# engine and the cluster only, in build/1g/handoff.
+HANDOFF_FOLDERS := engine cluster $(if $(GRADE_LEVEL),,eco)
 HANDOFF_INPUTS := $(BUILD)/engine/final.odb $(BUILD)/engine/final.gds $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$(corner).lib) \
-  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds $(BUILD)/eco/final.odb $(BUILD)/eco/final.gds
-ifneq ($(filter handoff $(HANDOFF)/%,$(MAKECMDGOALS)),)
+  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds $(if $(GRADE_LEVEL),,$(BUILD)/eco/final.odb $(BUILD)/eco/final.gds)
+ifneq ($(filter handoff-grade $(HANDOFF)/%,$(MAKECMDGOALS)),)
 handoff_missing := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(handoff_missing),)
-$(error the hand-off needs $(handoff_missing): route both levels and the ECO first (make engine cluster eco-gds))
+$(error the hand-off needs $(handoff_missing): route both levels (and in the 900 MHz grade the ECO) first)
 endif
 endif
 
-.PHONY: handoff
-handoff: $(call handoff_views,engine) $(call handoff_views,cluster) $(call handoff_views,eco)
+# make handoff writes both grades' views, one grade after the other.
+.PHONY: handoff handoff-grade
+handoff:
+	$(MAKE) GRADE=900m handoff-grade
+	$(MAKE) GRADE=1g handoff-grade
+
+handoff-grade: $(foreach folder,$(HANDOFF_FOLDERS),$(call handoff_views,$(folder)))
 	$(MAKE) handoff-sdc-check
 	cd $(HANDOFF) && sha1sum $(patsubst $(HANDOFF)/%,%,$^) > SHA1SUMS
 	ls -l $^
@@ -224,9 +256,9 @@ HANDOFF_VIEW_LABEL_eco := eco/dfa_cluster
 HANDOFF_UNTIMED_cluster := 'match_data[59]' 'match_data[60]' 'match_data[61]' scan_en
 HANDOFF_UNTIMED_eco := scan_en
 
-$(HANDOFF_CLUSTER_SDC): $(call stamp,sdc/cluster_func.sdc)
+$(HANDOFF_CLUSTER_SDC): $(call stamp,$(CLUSTER_FUNC_SDC))
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' sdc/cluster_func.sdc > $@
+	grep -v '^set_driving_cell' $(CLUSTER_FUNC_SDC) > $@
 
 # The ECO keeps the ports of release 1.3, so both clusters' views are timed in one wrapper.
 $(HANDOFF_PORTS)/chip.v: $(call stamp,$(BUILD)/cluster/synth/netlist.v verify/view_wrapper.py)
@@ -243,7 +275,7 @@ HANDOFF_VIEW_GUARD_PS := 0.5
   $(HANDOFF_SCRATCH_$(folder))/raw/dfa_cluster_$(corner).lib))
 
 # cluster_ports: folder, session, corner, Liberty of the view or empty, output
-cluster_ports = THREADS=$(HANDOFF_THREADS) LEVEL=cluster SESSION=$(2) CORNER=$(3) OUT=$(5) \
+cluster_ports = THREADS=$(HANDOFF_THREADS) PERIOD_PS=$(GRADE_PERIOD_PS) LEVEL=cluster SESSION=$(2) CORNER=$(3) OUT=$(5) \
   $(if $(4),NETLISTS=$(HANDOFF_PORTS)/chip.v TOP=dfa_cluster_chip TOP_SPEF= BLOCK_SPEF= \
   LIBERTY="$(VERIFY_LIBS_$(3)) $(4)",NETLISTS="$(HANDOFF)/engine/dfa_engine.v $(HANDOFF)/$(1)/dfa_cluster.v" \
   TOP=dfa_cluster TOP_SPEF=$(HANDOFF)/$(1)/dfa_cluster.spef BLOCK_SPEF=$(HANDOFF)/engine/dfa_engine.spef \

@@ -4,8 +4,8 @@ CLUSTER_DIR := $(BUILD)/cluster
 CLUSTER_THREADS := 4
 CLUSTER_UNITS := clock_gate dfa_cluster dfa_column_tap dfa_credit_collector dfa_credit_forward \
   dfa_ingress dfa_match_station dfa_pass_station dfa_reset_stage
-CLUSTER_RTL := rtl/dfa_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(CLUSTER_UNITS)))
-CLUSTER_FUNC_SDC := sdc/cluster_func.sdc
+CLUSTER_RTL := $(call grade_rtl,rtl/dfa_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(CLUSTER_UNITS))))
+CLUSTER_FUNC_SDC := sdc/cluster$(GRADE_LEVEL)_func.sdc
 CLUSTER_SCAN_SDC := sdc/cluster_scan_shift.sdc
 
 # Floorplan figures in um; the spine height is checked against the global route's wires per cut.
@@ -18,7 +18,8 @@ CLUSTER_PLACE_DENSITY ?= 0.6
 CLUSTER_BRANCH_WINDOW ?= 25
 # How far ahead of the top registers' mean the registers behind the west, east credit and reset
 # inputs are clocked, and how far after it the pass-through line with the egress, in ps at the
-# slow corner. Sign-off's window for registers on port paths is 5% of the period (55.5 ps).
+# slow corner. Sign-off's window for registers on port paths is 5% of the period (55.5 ps at
+# 900 MHz, 50 ps at 1 GHz).
 CLUSTER_EARLY_PORT_REGISTERS ?= 40
 CLUSTER_LATE_PORT_REGISTERS ?= 0
 

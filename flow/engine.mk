@@ -2,14 +2,15 @@
 
 ENGINE_DIR := $(BUILD)/engine
 ENGINE_SYNTH_DIR := $(BUILD)/synth/engine
-# The engine's sources, package first, as its design description lists them.
+# The engine's sources, package first, as the grade's design description lists them.
+ENGINE_DESIGN := designs/engine$(GRADE_LEVEL).json
 ifndef ENGINE_RTL
-ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
+ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ENGINE_DESIGN)"))["files"]))')
 endif
 ifeq ($(strip $(ENGINE_RTL)),)
-$(error designs/engine.json gives no engine sources)
+$(error $(ENGINE_DESIGN) gives no engine sources)
 endif
-ENGINE_FUNC_SDC := sdc/engine_func.sdc
+ENGINE_FUNC_SDC := sdc/engine$(GRADE_LEVEL)_func.sdc
 ENGINE_VIEWS := $(ENGINE_DIR)/views
 
 .PHONY: engine engine-synth engine-place engine-route engine-gds engine-views engine-picture engine-reports
@@ -126,7 +127,7 @@ $(ENGINE_PORTS)/chip.v: $(call stamp,$(ENGINE_SYNTH_DIR)/netlist.v verify/view_w
 	python3 verify/view_wrapper.py --netlist $(ENGINE_SYNTH_DIR)/netlist.v --top dfa_engine --out $@
 
 # engine_ports: session, corner, Liberty of the view or empty, output
-engine_ports = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" LEVEL=engine SESSION=$(1) \
+engine_ports = THREADS=$(THREADS) PERIOD_PS=$(GRADE_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" LEVEL=engine SESSION=$(1) \
   CORNER=$(2) TOP_SPEF=$(if $(3),,$(ENGINE_DIR)/final.spef) BLOCK_SPEF= OUT=$(4) \
   $(if $(3),NETLISTS=$(ENGINE_PORTS)/chip.v TOP=dfa_engine_chip LIBERTY="$(ENGINE_VIEW_LIBS_$(2)) $(3)",\
   LEVEL_DB=$(ENGINE_DIR)/final.odb LIBERTY="$(ENGINE_VIEW_LIBS_$(2))") \

@@ -43,15 +43,15 @@ handoff_sdc_env = THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) CELL_L
 # handoff_sdc: folder, mode, corner
 define handoff_sdc
 $(call handoff_design,$(1))_$(2)_$(3).sdc: $$(call handoff_sdc_inputs,$(1),$(3)) \
-    $$(call stamp,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc flow/common/handoff_sdc.tcl)
+    $$(call stamp,$(call level_sdc,$(HANDOFF_LEVEL_$(1)),$(2)) flow/common/handoff_sdc.tcl)
 	@mkdir -p $(HANDOFF)/logs
-	$$(call handoff_sdc_env,$(1),$(3)) SIGNOFF_SDC=sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc CORNER=$(3) OUT_SDC=$$@.tmp \
+	$$(call handoff_sdc_env,$(1),$(3)) SIGNOFF_SDC=$(call level_sdc,$(HANDOFF_LEVEL_$(1)),$(2)) CORNER=$(3) OUT_SDC=$$@.tmp \
 	  $$(HANDOFF_STA_CMD) flow/common/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; rm -f $$@.tmp; exit 1; }
 	grep '^WROTE' $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log
 	mv $$@.tmp $$@
 endef
-$(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach folder,$(HANDOFF_FOLDERS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(folder),$(mode),$(corner))))))
 
 # CHECK
@@ -60,7 +60,7 @@ $(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreac
 # same session. Worst setup and hold must agree within 0.05 ps. A session that fails
 # records its error, so that the table shows it and the check fails.
 HANDOFF_SDC_CHECK := $(CHECK_DIR)/handoff_sdc
-HANDOFF_SDC_ROWS := $(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),\
+HANDOFF_SDC_ROWS := $(foreach folder,$(HANDOFF_FOLDERS),$(foreach mode,$(HANDOFF_SDC_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(folder)_$(mode)_$(corner))))
 HANDOFF_SDC_TABLE = tclsh flow/common/handoff_sdc_table.tcl
 
@@ -81,10 +81,10 @@ $(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3)_handoff.txt: $(call handoff_design,$(1))_$(2
 	$$(call handoff_sdc_session,$(1),$(2),$(3),handoff,$(call handoff_design,$(1))_$(2)_$(3).sdc,$$@)
 
 $(HANDOFF_SDC_CHECK)/$(1)_$(2)_$(3)_signoff.txt: $$(call handoff_sdc_inputs,$(1),$(3)) \
-    $$(call stamp,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc flow/common/check_handoff_sdc.tcl)
-	$$(call handoff_sdc_session,$(1),$(2),$(3),signoff,sdc/$(HANDOFF_LEVEL_$(1))_$(2).sdc,$$@)
+    $$(call stamp,$(call level_sdc,$(HANDOFF_LEVEL_$(1)),$(2)) flow/common/check_handoff_sdc.tcl)
+	$$(call handoff_sdc_session,$(1),$(2),$(3),signoff,$(call level_sdc,$(HANDOFF_LEVEL_$(1)),$(2)),$$@)
 endef
-$(foreach folder,engine cluster eco,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach folder,$(HANDOFF_FOLDERS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc_check,$(folder),$(mode),$(corner))))))
 
 .PHONY: handoff-sdc-check handoff-sdc-bad

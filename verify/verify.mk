@@ -14,8 +14,8 @@ verify: verify-scan verify-reset verify-flat verify-clock verify-latency
 # extracted where it is routed and estimated from the placement where it is only placed.
 # The third level, eco, is the cluster after the match sequence ECO.
 VERIFY_SIGNOFF := $(BUILD)/signoff
-VERIFY_RUN_engine := engine
-VERIFY_RUN_cluster := cluster
+VERIFY_RUN_engine := engine$(GRADE_LEVEL)
+VERIFY_RUN_cluster := cluster$(GRADE_LEVEL)
 VERIFY_RUN_eco := cluster_eco
 VERIFY_DB_engine := $(firstword $(wildcard $(BUILD)/engine/final.odb $(BUILD)/engine/9_place.odb))
 VERIFY_DB_cluster := $(firstword $(wildcard $(BUILD)/cluster/final.odb $(BUILD)/cluster/5_place.odb))
@@ -131,15 +131,21 @@ VERIFY_LIBS_slow = $(call kit_libs,RVT LVT SLVT) $(KIT_LIB)/fakeram_256x128.lib
 VERIFY_LIBS_typical = $(subst _SS_,_TT_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
 VERIFY_LIBS_fast = $(subst _SS_,_FF_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
 
-VERIFY_SDC_func := sdc/cluster_func.sdc
-VERIFY_SDC_scan_shift := sdc/cluster_scan_shift.sdc
+VERIFY_SDC_func := $(call level_sdc,cluster,func)
+VERIFY_SDC_scan_shift := $(call level_sdc,cluster,scan_shift)
 
-# Engine port budgets of each mode, from the engine's constraints. Only the valids
+# Engine port budgets of each mode, from the grade's engine constraints. Only the valids
 # reach another engine through the top (a station's or collector's ready), so the
 # launch side of such a path takes the valids' budget.
+ifeq ($(GRADE),1g)
+VERIFY_BUDGETS_func := chunk_* 500 rst_n 500 match_ready 650 credit_ready 650 scan_in 500 \
+  match_valid 765 match_data* 500 credit_valid 765 credit_context* 500 scan_out 720
+VERIFY_OUTPUT_BUDGET_func := 765
+else
 VERIFY_BUDGETS_func := chunk_* 555 rst_n 555 match_ready 722 credit_ready 722 scan_in 555 \
   match_valid 850 match_data* 555 credit_valid 850 credit_context* 555 scan_out 780
 VERIFY_OUTPUT_BUDGET_func := 850
+endif
 VERIFY_BUDGETS_scan_shift := chunk_* 4000 rst_n 4000 match_ready 4000 credit_ready 4000 scan_in 4000 \
   match_valid 8000 match_data* 4000 credit_valid 8000 credit_context* 4000 scan_out 4500
 VERIFY_OUTPUT_BUDGET_scan_shift := 8000
@@ -179,8 +185,8 @@ VERIFY_PORT_GROUPS_engine := input {chunk_* rst_n match_ready credit_ready} - \
   output - {match_valid match_data* credit_valid credit_context*}
 VERIFY_PORT_GROUPS_cluster := west {west_*} {west_credit*} east {east_credit* match_ready} {east_* match_*}
 VERIFY_PORT_GROUPS_eco := $(VERIFY_PORT_GROUPS_cluster)
-VERIFY_SDC_engine := sdc/engine_func.sdc
-VERIFY_SDC_cluster := sdc/cluster_func.sdc
+VERIFY_SDC_engine := $(call level_sdc,engine,func)
+VERIFY_SDC_cluster := $(call level_sdc,cluster,func)
 VERIFY_SDC_eco := sdc/cluster_func.sdc
 
 verify-clock: $(foreach level,engine cluster,$(foreach corner,slow fast,$(VERIFY)/clock/$(level)_$(corner)/summary.txt))
@@ -306,3 +312,39 @@ verify-eco-bad: $(VERIFY_NETLISTS_eco) $(VERIFY)/models/kit_cells.v $(VERIFY)/re
 	grep -m 1 'sequence number' $(VERIFY_BAD)/eco_latency.log
 	grep '^MISS\|^LATENCY' $(VERIFY_BAD)/eco_latency.txt
 	@echo "every ECO check refused its bad input"
+
+# PATH CLASSES
+# Every setup endpoint under PATHS_SLACK_PS in func mode at the slow corner: of the engine
+# alone, of the top alone on the engine's slow view, and of both levels flat, sorted into
+# the classes of the plan's 1 GHz grade by verify/path_classes.py. PATHS_LEVEL names the
+# top (cluster, or eco for the cluster after the match sequence ECO), and the constraints
+# may be another grade's, to measure how far a layout is from it.
+PATHS_DIR ?= $(VERIFY)/paths
+PATHS_LEVEL ?= cluster
+PATHS_SLACK_PS ?= 0
+PATHS_SDC_engine ?= $(VERIFY_SDC_engine)
+PATHS_SDC_cluster ?= $(VERIFY_SDC_func)
+PATHS_ENGINE_VIEW ?= $(CLUSTER_ENGINE_VIEWS)/dfa_engine_slow.lib
+PATHS_SCRIPTS = $(call stamp,verify/path_classes.tcl verify/path_classes.py verify/load_levels.tcl)
+
+.PHONY: path-classes
+path-classes: $(PATHS_DIR)/engine.txt $(PATHS_DIR)/top.txt $(PATHS_DIR)/flat.txt
+	cat $^
+
+# path_classes: name, session settings
+define path_classes
+$(PATHS_DIR)/$(1).txt: $(PATHS_SCRIPTS) $(call stamp,$(PATHS_SDC_engine) $(PATHS_SDC_cluster))
+	@mkdir -p $$(@D)
+	$(VERIFY_TIMING_ENV) $(2) SLACK_MAX=$(PATHS_SLACK_PS) OUT=$$(@D)/$(1).tsv \
+	  $(VERIFY_PNR_CMD) verify/path_classes.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+	python3 verify/path_classes.py --level $(1) --paths $$(@D)/$(1).tsv --log $$(@D)/$(1).log > $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(eval $(call path_classes,engine,TOP=dfa_engine NETLISTS=$(VERIFY_NETLIST_engine) TOP_SPEF=$(VERIFY_SPEF_engine_slow) \
+  BLOCK_SPEF= SDC=$(PATHS_SDC_engine) LIBERTY="$(VERIFY_LIBS_slow)"))
+$(eval $(call path_classes,top,TOP=dfa_cluster NETLISTS=$(VERIFY_NETLIST_$(PATHS_LEVEL)) \
+  TOP_SPEF=$(VERIFY_SPEF_$(PATHS_LEVEL)_slow) BLOCK_SPEF= SDC=$(PATHS_SDC_cluster) \
+  LIBERTY="$(VERIFY_LIBS_slow) $(PATHS_ENGINE_VIEW)"))
+$(eval $(call path_classes,flat,TOP=dfa_cluster NETLISTS="$(VERIFY_NETLISTS_$(PATHS_LEVEL))" \
+  TOP_SPEF=$(VERIFY_SPEF_$(PATHS_LEVEL)_slow) BLOCK_SPEF=$(VERIFY_SPEF_engine_slow) SDC=$(PATHS_SDC_cluster) \
+  LIBERTY="$(VERIFY_LIBS_slow)"))

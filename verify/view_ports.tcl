@@ -34,8 +34,8 @@ if {$::env(BLOCK_SPEF) ne ""} {
 
 # CONSTRAINTS
 # The level's clock and port environment, with every data port at 0 ps from the edge at
-# clk, so that each port's slack reads as the arc that a chip sees.
-create_clock -name clk -period 1111 [get_ports clk]
+# clk, so that each port's slack reads as the arc that a chip sees. PERIOD_PS is the grade's.
+create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
