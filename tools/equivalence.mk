@@ -5,7 +5,7 @@
 # RTL ties low, is taken off both designs.
 
 ENGINE_EQ_DIR := $(BUILD)/eq/engine
-ENGINE_EQ_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/engine.json'))['files']))")
+ENGINE_EQ_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ENGINE_DESIGN)'))['files']))")
 
 .PHONY: engine-equivalence
 
