@@ -303,3 +303,71 @@ or the RTL.
        restart and the reset rule after a shift.
      - the interface text; the four-state reset check holds bits 61:59
        known after reset (``make verify-eco``)
+
+1 GHz speed grade
+-----------------
+
+The grade's plan (plan, 1 GHz speed grade) was reviewed against the
+requirements, the interface and the plan alone. The reviewer worked a ready
+dropped in the cycle a record leaves, backpressure at every station, a reset
+in mid-traffic, scan shift through the new registers, hold at the fast
+corner, every port budget against 1000 - 35 ps, throughput, the clock window,
+power and IR drop, and starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR25
+     - ``scan_out``: the plan cut the engine's budget from 780 to 720 ps
+       while saying that the top's part, a wire to the west edge and the
+       cluster's 445-ps output delay, keeps its length. With the top's part
+       at 684 ps measured, 720 ps left it little, and a longer route of the
+       top would have missed while the engine kept 21 ps.
+     - medium
+     - The budget is 730 ps, about 11 ps to spare on each side. The
+       reviewer's reading that each level subtracts its own 35 ps is not the
+       plan's: a used figure counts the uncertainty once for the whole path,
+       and the plan now says so.
+     - engine sign-off (``scan_out`` output budget), flat timing of the
+       grade (engine budget table, ``scan_out`` top after output)
+   * - DR26
+     - Throughput: 64.0 Gb/s is exactly one byte a cycle for eight engines
+       at 1.000 ns, so a single stalled issue slot in the workload fails the
+       goal, where the 900 MHz goal left about ten in 100,000. The reused
+       testbench checks only its own 57.6 Gb/s.
+     - medium
+     - No change. The locked limit's goal on ``bench_throughput_gbps``
+       (at least 64.0) is checked by sign-off on the RTL and on the
+       netlists. The grade's workload measured 64.000 Gb/s, that is
+       8.000 bytes a cycle, on the RTL of both levels' function checks, so
+       the queue's issue rule stalls no slot in that run.
+     - sign-off goal ``bench_throughput_gbps`` of ``cluster_1g`` (RTL and
+       gate-level runs)
+   * - DR27
+     - ``cluster_id_q``: the plan did not state that the copy has no reset
+       and loads at every edge, or that the record's cluster field is written
+       at station entry. A copy on a column's reset stage would drop the
+       first chunk after reset for any cluster but 0, and no run changes
+       ``cluster_id`` inside a reset.
+     - low
+     - The plan states both points. The testbench draws ``cluster_id``
+       from 0 to 3 for each seed, so non-zero values are run, but it never
+       changes ``cluster_id`` inside a reset; that case rests on the
+       reasoning in the plan and stays open.
+     - function checks of ``cluster_1g`` (random seeds with cluster 1 to 3,
+       mutants), equivalence; open: no run changes ``cluster_id`` in reset
+   * - DR28
+     - Starting utilization: on the fixed outline the grade cannot start at
+       exactly 54%, and the plan did not say what the floorplan check holds
+       it to.
+     - low
+     - The outline is fixed by the chip's floorplan, the engine's floorplan
+       script takes the grade's die height, and the start is measured:
+       54.4% against the check's 54% +/- 1.
+     - floorplan check ``start_utilization`` on the grade's engine

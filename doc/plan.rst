@@ -817,10 +817,10 @@ Fixes by class
 
 - The ready inputs of the engine miss by a few ps against a budget that
   scales with the period. The flow repairs these paths at 1.000 ns from
-  synthesis on, and the queue's and credit port's logic behind the pin is
-  two to three gates, so no RTL change is planned. If the routed engine
-  still misses, the next step is a smaller share for the top (see Port
-  budgets below), then LVT on these cones, before any change that would
+  synthesis on, and the split of the valid-to-ready path moves 20 ps from
+  the valids to the readies (Port budgets below), so no RTL change is
+  planned. If the routed engine still misses, the next step is SLVT on
+  these cones alone (Threshold voltage), before any change that would
   register the ready.
 - ``cluster_id`` runs from its west pin through the ingress's cluster compare
   to the deliver enables of the taps' clock gates, up to 300 um east. A
@@ -831,7 +831,10 @@ Fixes by class
   edge. The port is static while out of reset and every register that reads
   it leaves reset at least one edge after ``rst_n`` rises, so the copy holds
   the port's value from the first edge that any of them takes, and no cycle
-  count changes.
+  count changes. The copy has no reset and loads at every edge, and the
+  cluster field of a record (bits 58:57) is written when the record enters
+  its station, so a record that leaves during the first edges of a reset
+  keeps the number it entered with.
 - The loop keeps its eight cycles and its stages. No retiming is needed.
 - The valids and ``scan_out`` keep their registered outputs.
 
@@ -867,7 +870,8 @@ The cluster's port delays stay in ps (445 and 555 ps), since the wires to the
 next cluster, the packet buffer and the aggregator keep their length. Its
 ports therefore lose the whole 111 ps of the shorter period. The engine's
 budgets are scaled with the period, but for ``scan_out``, whose wire to the
-west edge keeps its length.
+west edge keeps its length, and the path from one engine's valid to the next
+engine's ready, whose split moves 20 ps from the valids to the readies.
 
 .. list-table:: Engine budgets of the 1 GHz grade
    :header-rows: 1
@@ -885,7 +889,7 @@ west edge keeps its length.
    * - ``match_ready``, ``credit_ready``
      - in
      - 722 ps
-     - 650 ps
+     - 630 ps
      - 572.8 ps used
    * - ``match_data``, ``credit_context``
      - out
@@ -895,22 +899,31 @@ west edge keeps its length.
    * - ``match_valid``, ``credit_valid``
      - out
      - 850 ps
-     - 765 ps
+     - 785 ps
      - 146.6 ps inside the engine, 565.6 ps in the top
    * - ``scan_out``
      - out
      - 780 ps
-     - 720 ps
+     - 730 ps
      - 223.8 ps inside the engine, 683.6 ps in the top
 
 On the path from one engine's valid through a station to the other engine's
-ready, (1000 - 765) + top + (1000 - 650) must stay within 1000 - 35 ps, which
+ready, (1000 - 785) + top + (1000 - 630) must stay within 1000 - 35 ps, which
 leaves the top 380 ps, against 347 ps measured on release 1.4. The engine
-keeps 200 ps from its valid register to the pin (147 ps measured) and 315 ps
-from its ready pin to the queue and credit registers (318 ps measured, the
-class above). ``scan_out`` needs 224 + 684 ps of 965, and the split leaves
-the engine 245 ps and the top 720 ps. Flat timing checks every budget in all
-eight placements, as in the 900 MHz grade.
+keeps 180 ps from its valid register to the pin (147 ps measured) and 335 ps
+from its ready pin to the queue and credit registers. The first split, 765
+and 650 ps as the period scales them, left the engine 315 ps there, and the
+first engine layout at 1.000 ns missed it by 12 ps on ``match_ready`` into
+the queue's count and entry clock gates, whose clock arrives 47 ps ahead of
+the engine's mean, while its valids kept 39 to 51 ps (run record 1 GHz
+engine 1). ``scan_out`` needs 224 + 684 ps of 965, and the split leaves
+the engine 235 ps and the top 730 ps, about 11 ps to spare on each side. The
+top's part holds the cluster's 445-ps output delay and some 240 ps of wire
+and buffers to the west edge, which keep their length. A used figure in the
+table is the time that level needs of the path, the uncertainty counted once
+for the whole path, so a pair passes flat timing when its sum stays within
+965 ps. Flat timing checks every budget in all eight placements, as in the
+900 MHz grade.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -946,10 +959,11 @@ Utilization
 ~~~~~~~~~~~
 
 The engine synthesized at 1.000 ns has 13,457 cells and 6,683 um2 of cells
-against 12,627 cells and 6,616 um2 at 1.111 ns, so its starting utilization
-on the unchanged outline rises from 54.0% to about 54.6% (estimate from the
-cell area, until the floorplan check measures it). The count grows by 6.6%
-and the area by 1.0%.
+against 12,627 cells and 6,616 um2 at 1.111 ns. The outline is the 900 MHz
+grade's, fixed by the chip's floorplan, so the starting utilization follows
+from the cells: 54.4% against 54.0%, inside the floorplan check's target of
+54% +/- 1 (first engine layout on the fixed outline). The floorplan script
+takes the grade's die height instead of sizing the core from its cells.
 
 Budgets
 -------

@@ -47,7 +47,9 @@ $(ENGINE_DIR)/$(1).odb: $(2) $$(call stamp,flow/engine/$(3).tcl $(4)) $$(ENGINE_
 	  || { tail -20 $(ENGINE_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call engine_stage,1_floorplan,$(ENGINE_SYNTH_DIR)/netlist.v,floorplan))
+# The 1 GHz grade keeps the 900 MHz grade's outline; the 900 MHz grade sizes it from its cells.
+ENGINE_DIE_HEIGHT := $(if $(GRADE_LEVEL),153.63)
+$(eval $(call engine_stage,1_floorplan,$(ENGINE_SYNTH_DIR)/netlist.v,floorplan,,DIE_HEIGHT=$(ENGINE_DIE_HEIGHT)))
 $(eval $(call engine_stage,2_macros,$(ENGINE_DIR)/1_floorplan.odb,macros))
 $(eval $(call engine_stage,3_pins,$(ENGINE_DIR)/2_macros.odb,pins))
 $(eval $(call engine_stage,4_taps,$(ENGINE_DIR)/3_pins.odb,taps))

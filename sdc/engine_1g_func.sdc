@@ -29,18 +29,18 @@ set_input_delay {*}$outside -max 500 $chunk_inputs
 set_input_delay {*}$outside -min 0 $chunk_inputs
 
 # MATCH INTERFACE
-set_input_delay {*}$outside -max 650 [get_ports match_ready]
+set_input_delay {*}$outside -max 630 [get_ports match_ready]
 set_input_delay {*}$outside -min 0 [get_ports match_ready]
 # A station's ready to one engine is decoded from the valids of both engines
 # of its column, so valid gets the larger share of the engine-to-engine path.
-set_output_delay {*}$outside -max 765 [get_ports match_valid]
+set_output_delay {*}$outside -max 785 [get_ports match_valid]
 set_output_delay {*}$outside -max 500 [get_ports {match_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {match_valid match_data[*]}]
 
 # CREDIT INTERFACE
-set_input_delay {*}$outside -max 650 [get_ports credit_ready]
+set_input_delay {*}$outside -max 630 [get_ports credit_ready]
 set_input_delay {*}$outside -min 0 [get_ports credit_ready]
-set_output_delay {*}$outside -max 765 [get_ports credit_valid]
+set_output_delay {*}$outside -max 785 [get_ports credit_valid]
 set_output_delay {*}$outside -max 500 [get_ports {credit_context[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {credit_valid credit_context[*]}]
 
@@ -49,5 +49,5 @@ set_input_delay {*}$outside -max 500 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 # The chain leaves the cluster on the west edge, up to 300 um away, and the top's
 # part of that path does not shorten with the period.
-set_output_delay {*}$outside -max 720 [get_ports scan_out]
+set_output_delay {*}$outside -max 730 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

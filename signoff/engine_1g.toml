@@ -28,13 +28,14 @@ reason = "scan flops are swapped in and chained after the floorplan"
 
 # PORT BUDGETS
 # The 900 MHz grade's budgets scaled with the period, but for scan_out, whose
-# wire to the west edge keeps its length.
+# wire to the west edge keeps its length, and 20 ps of the valid-to-ready path
+# moved from the valids to the readies, where the engine's logic is.
 # The ready inputs come from the top's station arbiters, which start from the
 # engine's own registered valids, so they arrive later than the chunk fields.
 [[timing.port]]
 name = ["match_ready", "credit_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.630]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -43,7 +44,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["match_valid", "credit_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.765]
+output_ns = [0.0, 0.785]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -51,7 +52,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.720]
+output_ns = [0.0, 0.730]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

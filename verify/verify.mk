@@ -138,9 +138,9 @@ VERIFY_SDC_scan_shift := $(call level_sdc,cluster,scan_shift)
 # reach another engine through the top (a station's or collector's ready), so the
 # launch side of such a path takes the valids' budget.
 ifeq ($(GRADE),1g)
-VERIFY_BUDGETS_func := chunk_* 500 rst_n 500 match_ready 650 credit_ready 650 scan_in 500 \
-  match_valid 765 match_data* 500 credit_valid 765 credit_context* 500 scan_out 720
-VERIFY_OUTPUT_BUDGET_func := 765
+VERIFY_BUDGETS_func := chunk_* 500 rst_n 500 match_ready 630 credit_ready 630 scan_in 500 \
+  match_valid 785 match_data* 500 credit_valid 785 credit_context* 500 scan_out 730
+VERIFY_OUTPUT_BUDGET_func := 785
 else
 VERIFY_BUDGETS_func := chunk_* 555 rst_n 555 match_ready 722 credit_ready 722 scan_in 555 \
   match_valid 850 match_data* 555 credit_valid 850 credit_context* 555 scan_out 780
@@ -331,9 +331,9 @@ PATHS_SCRIPTS = $(call stamp,verify/path_classes.tcl verify/path_classes.py veri
 path-classes: $(PATHS_DIR)/engine.txt $(PATHS_DIR)/top.txt $(PATHS_DIR)/flat.txt
 	cat $^
 
-# path_classes: name, session settings
+# path_classes: name, session settings, netlists and parasitics
 define path_classes
-$(PATHS_DIR)/$(1).txt: $(PATHS_SCRIPTS) $(call stamp,$(PATHS_SDC_engine) $(PATHS_SDC_cluster))
+$(PATHS_DIR)/$(1).txt: $(3) $(PATHS_SCRIPTS) $(call stamp,$(PATHS_SDC_engine) $(PATHS_SDC_cluster))
 	@mkdir -p $$(@D)
 	$(VERIFY_TIMING_ENV) $(2) SLACK_MAX=$(PATHS_SLACK_PS) OUT=$$(@D)/$(1).tsv \
 	  $(VERIFY_PNR_CMD) verify/path_classes.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
@@ -341,10 +341,10 @@ $(PATHS_DIR)/$(1).txt: $(PATHS_SCRIPTS) $(call stamp,$(PATHS_SDC_engine) $(PATHS
 	mv $$@.tmp $$@
 endef
 $(eval $(call path_classes,engine,TOP=dfa_engine NETLISTS=$(VERIFY_NETLIST_engine) TOP_SPEF=$(VERIFY_SPEF_engine_slow) \
-  BLOCK_SPEF= SDC=$(PATHS_SDC_engine) LIBERTY="$(VERIFY_LIBS_slow)"))
+  BLOCK_SPEF= SDC=$(PATHS_SDC_engine) LIBERTY="$(VERIFY_LIBS_slow)",$(VERIFY_NETLIST_engine) $(VERIFY_SPEF_engine_slow)))
 $(eval $(call path_classes,top,TOP=dfa_cluster NETLISTS=$(VERIFY_NETLIST_$(PATHS_LEVEL)) \
   TOP_SPEF=$(VERIFY_SPEF_$(PATHS_LEVEL)_slow) BLOCK_SPEF= SDC=$(PATHS_SDC_cluster) \
-  LIBERTY="$(VERIFY_LIBS_slow) $(PATHS_ENGINE_VIEW)"))
+  LIBERTY="$(VERIFY_LIBS_slow) $(PATHS_ENGINE_VIEW)",$(VERIFY_NETLIST_$(PATHS_LEVEL)) $(VERIFY_SPEF_$(PATHS_LEVEL)_slow)))
 $(eval $(call path_classes,flat,TOP=dfa_cluster NETLISTS="$(VERIFY_NETLISTS_$(PATHS_LEVEL))" \
   TOP_SPEF=$(VERIFY_SPEF_$(PATHS_LEVEL)_slow) BLOCK_SPEF=$(VERIFY_SPEF_engine_slow) SDC=$(PATHS_SDC_cluster) \
-  LIBERTY="$(VERIFY_LIBS_slow)"))
+  LIBERTY="$(VERIFY_LIBS_slow)",$(VERIFY_NETLISTS_$(PATHS_LEVEL)) $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_$(PATHS_LEVEL)_slow)))

@@ -50,6 +50,16 @@ set row_width [expr {3 * $sram_width + $compare_channel + $decode_channel}]
 set core_width [expr {ceil($row_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# A later speed grade keeps the first grade's outline (DIE_HEIGHT, in um), so that it
+# drops into the same floorplan, and its utilization follows from its cells.
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+  set rows [expr {($::env(DIE_HEIGHT) - 2 * $core_margin_y) / $row_height}]
+  if {abs($rows - round($rows)) > 1e-6} {
+    error "die height $::env(DIE_HEIGHT) um is not a whole number of rows within the margins"
+  }
+  set core_height [expr {round($rows) * $row_height}]
+}
 if {$core_height < $sram_height + 10 * $row_height} {
   error "core height $core_height leaves no rows above the SRAMs"
 }
