@@ -13,10 +13,12 @@ ifeq ($(GRADE),900m)
 BUILD := build
 GRADE_LEVEL :=
 GRADE_PERIOD_PS := 1111
+GRADE_PERIOD_NS := 1.111
 else ifeq ($(GRADE),1g)
 BUILD := build/1g
 GRADE_LEVEL := _1g
 GRADE_PERIOD_PS := 1000
+GRADE_PERIOD_NS := 1.000
 else
 $(error GRADE is 900m or 1g, not $(GRADE))
 endif

@@ -115,44 +115,53 @@ spares-routed: $(BUILD)/engine/final.odb $(BUILD)/cluster/final.odb
 	grep -E '^(PASS|FAIL|SPARE|UTILIZATION)' $(CLUSTER_DIR)/logs/check_spares.log
 
 # SIGN-OFF OF BOTH GRADES
-# make signoff builds and signs off both grades side by side, each in a make call of its
-# own: the 900 MHz grade in build/ and the 1 GHz grade in build/1g. In each, every level
-# from its sources to GDS, the sign-off command on the engine and then on the cluster, and
-# the project's own checks. The cluster reads the routed engine's views, so it is built in
-# a make call after the engine's. In the 900 MHz grade the match sequence ECO follows on
-# the routed cluster with its own sign-off run and checks. SIGNOFF_ARGS sets the cores of
-# each sign-off run, and --record there renews runs/signoff.csv from this run; the runs
-# that record then take turns on a lock, since each rewrites that file.
+# make signoff builds and signs off both grades side by side, each in make calls of its own:
+# the 900 MHz grade in build/ and the 1 GHz grade in build/1g. First every level of both grades
+# from its sources to GDS, the 900 MHz grade's match sequence ECO included; the cluster reads
+# the routed engine's views, so it is built in a make call after the engine's. Then, since the
+# 1 GHz grade's sign-off compares its footprint with the 900 MHz grade's routed levels, the
+# sign-off command on each grade's engine and then its cluster (and the ECO), and the
+# project's own checks. SIGNOFF_ARGS sets the cores of each sign-off run, and --record there
+# renews runs/signoff.csv from this run; the runs that record then take turns on a lock, since
+# each rewrites that file.
 SIGNOFF_ARGS ?= -j 6
 SIGNOFF_LOCK := build/signoff.lock
 signoff_run = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOCK)) \
   signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: signoff-grade signoff-900m signoff-1g
+.PHONY: layout-grade signoff-grade layout-900m layout-1g signoff-900m signoff-1g
 signoff:
 	@mkdir -p build
+	$(MAKE) -j 2 layout-900m layout-1g
 	$(MAKE) -j 2 signoff-900m signoff-1g
+
+layout-900m layout-1g: layout-%:
+	$(MAKE) GRADE=$* layout-grade
 
 signoff-900m signoff-1g: signoff-%:
 	$(MAKE) GRADE=$* signoff-grade
 
-signoff-grade:
+layout-grade:
 	$(MAKE) engine
 	$(MAKE) cluster
+ifeq ($(GRADE),900m)
+	$(MAKE) eco-synth eco-route eco-gds
+endif
+
+signoff-grade:
 	$(call signoff_run,$(ENGINE_LEVEL))
 	$(call signoff_run,$(CLUSTER_LEVEL))
 	$(MAKE) verify
 	$(MAKE) spares-routed
 ifeq ($(GRADE),900m)
-	$(MAKE) eco-synth eco-route eco-gds
 	$(ECO_LINK_CHECK)
 	$(call signoff_run,cluster_eco)
 	$(MAKE) verify-eco
 endif
 
 # README PICTURE
-# A small picture of the routed cluster, committed with the README.
-doc/images/cluster.png: $(BUILD)/cluster/final.odb $(call stamp,flow/cluster/picture.tcl)
+# A small picture of the routed cluster, committed with the README, one for each grade.
+doc/images/cluster$(GRADE_LEVEL).png: $(BUILD)/cluster/final.odb $(call stamp,flow/cluster/picture.tcl)
 	@mkdir -p $(@D)
 	$(CLUSTER_ENV) STAGE=final PICTURE=$@ PICTURE_RESOLUTION=0.6 $(VIEW_CMD) flow/cluster/picture.tcl \
 	  > $(CLUSTER_DIR)/logs/picture_readme.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/picture_readme.log; exit 1; }
@@ -160,7 +169,7 @@ doc/images/cluster.png: $(BUILD)/cluster/final.odb $(call stamp,flow/cluster/pic
 # PLAN PICTURE
 # A small picture of the routed engine, committed with the plan. The open viewer reads the
 # engine's DEF, since it cannot read the router's database.
-doc/images/engine.png: $(BUILD)/engine/final.odb $(call stamp,flow/engine/picture.tcl)
+doc/images/engine$(GRADE_LEVEL).png: $(BUILD)/engine/final.odb $(call stamp,flow/engine/picture.tcl)
 	@mkdir -p $(@D) $(BUILD)/engine/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/engine/final.def PICTURE=$@ \
 	  PICTURE_RESOLUTION=0.25 $(VIEW_CMD) flow/engine/picture.tcl > $(BUILD)/engine/logs/picture_doc.log 2>&1 \

@@ -66,6 +66,16 @@ $(CLUSTER_DIR)/synth/netlist.v: $(call stamp,$(CLUSTER_RTL) $(CLUSTER_FUNC_SDC) 
 	  SYNTH_SDC=$(CLUSTER_FUNC_SDC) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_OUT=$(@D) THREADS=$(CLUSTER_THREADS) \
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
+# PIN PLAN
+# The 1 GHz grade keeps the 900 MHz grade's pins, from a plan written from that grade's routed
+# cluster; the 900 MHz grade places its own.
+CLUSTER_PIN_PLAN := $(if $(GRADE_LEVEL),flow/cluster/pin_plan.tcl)
+
+.PHONY: pin-plan
+pin-plan: $(CLUSTER_DIR)/final.odb $(call stamp,flow/cluster/pin_plan.py)
+	@test -z "$(GRADE_LEVEL)" || { echo "the pin plan comes from the 900 MHz grade"; exit 1; }
+	python3 flow/cluster/pin_plan.py $(CLUSTER_DIR)/final.def --out flow/cluster/pin_plan.tcl
+
 # LAYOUT STAGES
 CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow CLUSTER_OUT=$(CLUSTER_DIR) \
   CELL_LEFS="$(CELL_LEFS)" LIBERTY="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" \
@@ -73,9 +83,10 @@ CLUSTER_ENV = THREADS=$(CLUSTER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=f
   CLUSTER_NETLIST=$(CLUSTER_DIR)/synth/netlist.v CLUSTER_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_SCAN_SDC=$(CLUSTER_SCAN_SDC) \
   EDGE_MARGIN=$(CLUSTER_EDGE_MARGIN) COLUMN_CHANNEL=$(CLUSTER_COLUMN_CHANNEL) \
   SPINE_HEIGHT=$(CLUSTER_SPINE_HEIGHT) PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) BRANCH_WINDOW=$(CLUSTER_BRANCH_WINDOW) \
-  EARLY_PORT_REGISTERS=$(CLUSTER_EARLY_PORT_REGISTERS) LATE_PORT_REGISTERS=$(CLUSTER_LATE_PORT_REGISTERS)
-CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl flow/cluster/stations.tcl flow/common/spares.tcl $(CLUSTER_FUNC_SDC)) \
-  $(call engine_view,$(CLUSTER_ENGINE_LEF))
+  EARLY_PORT_REGISTERS=$(CLUSTER_EARLY_PORT_REGISTERS) LATE_PORT_REGISTERS=$(CLUSTER_LATE_PORT_REGISTERS) \
+  PIN_PLAN=$(CLUSTER_PIN_PLAN)
+CLUSTER_COMMON = $(call stamp,flow/cluster/setup.tcl flow/cluster/stations.tcl flow/common/spares.tcl $(CLUSTER_FUNC_SDC) \
+  $(CLUSTER_PIN_PLAN)) $(call engine_view,$(CLUSTER_ENGINE_LEF))
 
 # cluster_stage: stage name, previous stage or netlist, script, further inputs
 define cluster_stage

@@ -261,3 +261,27 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - ECO: 0 cells added, removed or moved, 25 nets rerouted, frozen 5 of 5; flat +81.7 / +9.5 ps; hand-off 18 SDC rows within 0.05 ps
+   * - release 1.4 timed at 1.000 ns, engine, top and flat (``grade_1g_gap``)
+     - timing only, on release 1.4's sign-off netlists
+     - -3.0 / -7.8 / flat -29.3
+     -
+     -
+     -
+     -
+     - misses: readies into the engine's queue and credit port; ``cluster_id`` to the taps' clock gates
+   * - 1 GHz engine runs 1 to 4 (``grade_1g_engine_1``)
+     - routed
+     - -11.2, +7.2, +11.3, +11.5
+     - 0 in runs 2 to 4
+     - +14.6, +14.4, +13.9, +14.0
+     - 0
+     - 0
+     - 13,457 then 13,082 cells synthesized; die fixed at 85.32 x 153.63 um from run 3 (start 54.38%)
+   * - 1 GHz cluster runs 1 and 2 (``grade_1g_cluster_1``)
+     - routed
+     - +53.4, +34.4 (top)
+     - 0
+     - +12.8, +12.3
+     - 0
+     - 0
+     - flat +40.0 then +20.9 ps; run 1 moved 493 pins, run 2 keeps the 900 MHz pins

@@ -33,3 +33,10 @@ hold = { scan_en = 0, "scan_in*" = 0, "u_engine*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan; each chain's top segment now stands between scan_in[k] and engine k's scan input, which no function reads while scan_en is 0"
+
+# THE 900 MHZ GRADE'S FOOTPRINT
+# The grade takes the 900 MHz grade's place in the chip's floorplan.
+[frozen]
+start = "build/cluster/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1 GHz grade is a new base-layer revision that must keep the 900 MHz grade's ports, pins by name, layer and place, pin order and outline, so that the chip's floorplan takes it unchanged; its cells, wires and layers are its own"

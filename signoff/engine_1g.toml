@@ -26,6 +26,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after the floorplan"
 
+# THE 900 MHZ GRADE'S OUTLINE
+# All eight places of the cluster keep the 900 MHz engine's outline and ports.
+[frozen]
+start = "build/engine/final.def"
+keep = ["ports", "outline"]
+reason = "the 1 GHz engine is laid out anew on the 900 MHz grade's die and core, with the same ports; its pins may move where its stations need them"
+
 # PORT BUDGETS
 # The 900 MHz grade's budgets scaled with the period, but for scan_out, whose
 # wire to the west edge keeps its length, and 20 ps of the valid-to-ready path

@@ -107,7 +107,8 @@ verify-reset: $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log
 
 VERIFY_RESET_FLAGS_engine :=
 VERIFY_RESET_FLAGS_cluster := --control 'west_credit[7]' --control 'west_credit[15]' --control 'west_credit[23]' \
-  --control 'west_credit[31]'
+  --control 'west_credit[31]' $(if $(GRADE_LEVEL),--control 'match_data[59]' --control 'match_data[60]' \
+  --control 'match_data[61]')
 VERIFY_RESET_FLAGS_eco := $(VERIFY_RESET_FLAGS_cluster) --control 'match_data[59]' --control 'match_data[60]' \
   --control 'match_data[61]'
 
@@ -212,16 +213,31 @@ $(foreach level,engine cluster eco,$(foreach corner,slow fast,$(eval $(call veri
 verify-latency: $(VERIFY)/latency/report.txt
 	cat $<
 
-# verify_latency: report folder, file list, its inputs
+# verify_latency: report folder, file list, its inputs, further arguments of the run
 define verify_latency
 $(1)/report.txt: $(3) $(call stamp,verify/latency_probe.sv verify/latency_check.py)
 	@mkdir -p $$(@D)
-	$$(VERIFY_BENCH_SIM_CMD) -f $(2) verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 \
+	$$(VERIFY_BENCH_SIM_CMD) -f $(2) verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 $(4) \
 	  > $$(@D)/latency.log 2>&1 || { tail -25 $$(@D)/latency.log; exit 1; }
 	python3 verify/latency_check.py $$(@D)/latency.log > $$@.tmp || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 endef
+
+ifeq ($(GRADE_LEVEL),)
 $(eval $(call verify_latency,$(VERIFY)/latency,tb/files.f,$(call stamp,$(shell cat tb/files.f) tb/files.f)))
+else
+# The 1 GHz grade's run: its own RTL, the testbench as the ECO patches it, and its period.
+VERIFY_LATENCY_SOURCES := $(call grade_rtl,$(filter rtl/%,$(shell cat tb/files.f)))
+
+$(VERIFY)/latency/files.f: $(ECO_APPLIED) $(call stamp,tb/files.f $(VERIFY_LATENCY_SOURCES))
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(VERIFY_LATENCY_SOURCES); \
+	  grep -v '^rtl/' tb/files.f | sed 's#^tb/dfa_cluster_tb.sv$$#$(ECO_SRC)/tb/dfa_cluster_tb.sv#'; } > $@
+	grep -q '^$(ECO_SRC)/tb/dfa_cluster_tb.sv$$' $@
+
+$(eval $(call verify_latency,$(VERIFY)/latency,$(VERIFY)/latency/files.f,$(VERIFY)/latency/files.f,\
+  +period_ns=$(GRADE_PERIOD_NS)))
+endif
 
 # The ECO's run takes every file of the list from the patched copy, testbench included.
 $(VERIFY)/latency/eco/files.f: $(ECO_APPLIED)

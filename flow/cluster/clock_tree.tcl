@@ -101,11 +101,7 @@ foreach inst [$block getInsts] {
 # inputs therefore get lines of their own, EARLY_PORT_REGISTERS ps ahead of the mean, and the
 # pass-through line, whose egress drives the east port, is aimed LATE_PORT_REGISTERS ps after it.
 # Both stay inside sign-off's window of 5% of the period around the mean.
-set early_registers {}
-foreach pin [get_fanout -from [get_ports {west_valid west_data[*] west_tag[*] east_credit[*] rst_n}] \
-        -endpoints_only -flat] {
-    dict set early_registers [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
-}
+set early_registers [early_port_registers]
 puts "[dict size $early_registers] registers capture the west, east credit and reset ports"
 
 # SINKS BY COLUMN

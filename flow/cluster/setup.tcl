@@ -130,6 +130,17 @@ proc drives_engine {inst} {
     return 0
 }
 
+# The registers that capture the west, east credit and reset inputs, by name. The tree clocks
+# them apart from the others (EARLY_PORT_REGISTERS).
+proc early_port_registers {} {
+    set found {}
+    foreach pin [get_fanout -from [get_ports {west_valid west_data[*] west_tag[*] east_credit[*] rst_n}] \
+            -endpoints_only -flat] {
+        dict set found [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    }
+    return $found
+}
+
 # SPINE AND PINS
 proc spine_box {} {
     foreach region [[ord::get_db_block] getRegions] {
@@ -142,6 +153,10 @@ proc spine_box {} {
 # west_* partner, at the same height on the same layer, so that neighbouring clusters join with
 # straight wires; the match ports take the other places on the east edge.
 proc place_spine_pins {} {
+    if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+        apply_pin_plan $::env(PIN_PLAN)
+        return
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set spine [spine_box]
     set range [format "%.3f-%.3f" [expr {double([$spine yMin]) / $dbu}] [expr {double([$spine yMax]) / $dbu}]]
@@ -159,6 +174,33 @@ proc place_spine_pins {} {
     set_io_pin_constraint -pin_names $east -region right:$range
     set_io_pin_constraint -mirrored_pins $pairs
     place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+}
+
+# PIN PLAN
+# A later grade keeps the 900 MHz grade's pins: each signal pin gets exactly the plan's layer and
+# box, and is fixed there.
+proc apply_pin_plan {file} {
+    source $file
+    set block [ord::get_db_block]
+    if {$pin_plan_units != [$block getDbUnitsPerMicron]} { error "$file is in other database units" }
+    set tech [[$block getDataBase] getTech]
+    set planned 0
+    foreach {name layer_name x1 y1 x2 y2} $pin_plan {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "the pin plan names $name, which the cluster lacks" }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "the pin plan names layer $layer_name" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        incr planned
+    }
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "[$bterm getName] is not in the pin plan" }
+    }
+    puts "PINS $planned from the pin plan $file"
 }
 
 # STATION FENCES

@@ -67,7 +67,12 @@ set scan_output_pin QN
 set scan_clock_pin CLK
 set scan_clock_port clk
 set scan_last_exclude {}
-set scan_last_allowed {apply {{inst} { expr {![drives_engine $inst]} }}}
+# A top segment ends at an engine's scan input, so its last flop must not be one that the tree
+# clocks apart from the engines, and must not drive an engine in function either.
+set early_registers [early_port_registers]
+set scan_last_allowed {apply {{inst} {
+    expr {![drives_engine $inst] && ![dict exists $::early_registers [string map {\\ {}} [$inst getName]]]}
+}}}
 source $::env(FLOW_DIR)/common/scan_reorder.tcl
 estimate_parasitics -placement
 
