@@ -640,3 +640,91 @@ station keeps its registers, so the counts stand.
      - east *e*, middle *e*\+1, west *e*\+2, sampled at *e*\+3
 
 Column 0 is the worst match path at 5 cycles, which is the limit.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade keeps every station, its register count and its place, the
+layers and the pins of the 900 MHz grade, since its RTL adds only the
+sequence counter beside M3 and ``cluster_id_q`` at the ingress, and its pins
+come from the 900 MHz grade's plan. ``make GRADE=1g bus-plan`` measured its
+routed cluster (run record 1 GHz cluster 1, run 2): the stations stand at the
+same x to 0.01 um, and again no top net has wire below M7 inside an engine,
+no top M7 signal wire crosses an engine, and no engine arc runs from a pin
+other than ``clk`` (1,231 top nets land on engine pins). Timing is at the
+grade's 1.000 ns, slow corner.
+
+.. list-table:: Repeaters of the 1 GHz grade
+   :header-rows: 1
+
+   * - Bus
+     - Port buffers
+     - Repair buffers
+     - Hold buffers
+     - Total
+   * - chunk
+     - 177
+     - 1,069
+     - 338
+     - 1,584
+   * - pass-through
+     - 177
+     - 1,093
+     - 2
+     - 1,272
+   * - match
+     - 63
+     - 361
+     - 37
+     - 461
+   * - credit
+     - 64
+     - 212
+     - 46
+     - 322
+   * - reset
+     - 1
+     - 22
+     - 20
+     - 43
+   * - all buses, each counted once
+     - 482
+     - 1,701
+     - 429
+     - 2,612
+
+.. list-table:: Worst setup path of each bus, 1 GHz grade
+   :header-rows: 1
+   :widths: 14 10 30 46
+
+   * - Bus
+     - Slack (ps)
+     - Segment
+     - Path
+   * - chunk
+     - 124.9
+     - ingress to taps
+     - ``u_ingress.spine_tag[43]`` to the clock gate enable of tap 3
+   * - pass-through
+     - 221.9
+     - ingress to P1
+     - ``u_ingress.spine_valid`` to the clock gate enable of P1
+   * - match
+     - 34.4
+     - match port ready to M3
+     - ``match_ready`` to the tail clock gate enable of M3
+   * - credit
+     - 234.5
+     - east port to forward east
+     - ``east_credit[3]`` to ``u_credit_forward_east.lane_credit[3]``
+   * - reset
+     - 182.8
+     - reset port to R0
+     - ``rst_n`` to ``u_reset_ingress``
+
+Against the 900 MHz grade the spine's repair buffers stay about the same and
+the hold buffers grow from 345 to 429, 330 of them between the west port and
+the ingress (180 in the 900 MHz grade). The reason for that growth was not
+looked into; hold passes at the fast corner in both grades. The match port's
+``match_ready`` into M3 is the worst bus path of both grades, since its
+555-ps input delay leaves 410 ps at 1.000 ns.

@@ -551,3 +551,70 @@ column's two engines, because each station decodes its readies from the order
 of its three sources. At the fast corner every group uses less than at the slow
 one. The flat timing check prints these lines for each mode and corner and
 fails on any pin over its budget or without a timed path.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade of the cluster takes the 900 MHz grade's place in the chip's
+floorplan unchanged. Its outline (363.528 x 339.39 um), every pin by name,
+layer and box, the pin order on each edge and the ports are those of the
+900 MHz grade. The sign-off command checks this against the 900 MHz grade's
+routed cluster (``[frozen]`` of ``cluster_1g``, ports, pins, pin order and
+outline), so the tables above hold for both grades. The engine keeps its
+outline and ports too; its pins are its own and are seen only inside the
+cluster.
+
+The grade's function is release 1.4's. Bits 61:59 of ``match_data`` carry the
+sequence number, built from RTL, and have arcs in the grade's timing views.
+``cluster_id`` must stay static while the cluster is out of reset, as the
+interface specifies. The grade registers it once inside the cluster, which
+changes no latency.
+
+``make handoff`` writes the grade's views into build/1g/handoff/, one folder
+for each level, with the same file names, generators and checks as the
+900 MHz grade's in build/handoff/. Every view of build/1g/handoff/ is the
+1 GHz grade's, timed at a 1.000 ns period. The cluster's GDS holds the
+1 GHz engine's layout eight times, and its Liberty views read the 1 GHz
+engine's views. There is no ECO folder in the 1 GHz grade.
+
+.. list-table:: Engine port budgets of the 1 GHz grade, flat timing, worst of eight (ps)
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Ports
+     - Delay
+     - Used (limit)
+     - Reason
+   * - ``chunk_*``
+     - in 500
+     - 223.0 (500)
+     - half the period, as in the 900 MHz grade
+   * - ``rst_n``
+     - in 500
+     - 354.6 (500)
+     - as the chunk inputs
+   * - ``scan_in``
+     - in 500
+     - 257.6 (500)
+     - as the chunk inputs
+   * - ``match_ready``, ``credit_ready``
+     - in 630
+     - 562.1 (630), 423.8 (630)
+     - the valid-to-ready path leaves the top 380 ps, 20 ps more of it to the readies than the period's scale gives
+   * - ``match_valid``, ``credit_valid``
+     - out 785
+     - 135.5 (180) and 593.1 (785), 126.5 (180) and 298.3 (785)
+     - (1000 - 785) + top + (1000 - 630) within 1000 - 35 ps
+   * - ``match_data``, ``credit_context``
+     - out 500
+     - 195.0 (465) and 197.0 (500), 165.1 (465) and 154.9 (500)
+     - half the period
+   * - ``scan_out``
+     - out 730
+     - 178.4 (235) and 631.0 (730)
+     - the wire to the west edge and the cluster's 445-ps budget keep their length
+
+Scan shift keeps the 900 MHz grade's budgets. Figures are from flat timing of
+the grade's working build (both sign-off runs' netlists and parasitics, slow
+corner), where the worst setup slack is +19.4 ps and the worst hold slack
++11.7 ps at the fast corner, both on the top.

@@ -941,19 +941,25 @@ Clock tree
 
 The trees keep their structure and targets. Sign-off's window for
 registers on port paths is 5% of the period, 50 ps at 1 GHz against
-55.5 ps. The top clocks the registers behind the west, east-credit and reset
+55.5 ps. The top aims the registers behind the west, east-credit and reset
 inputs 40 ps ahead of its mean, which stays inside the smaller window with
-10 ps to spare. Hold repair at the fast corner keeps its margins, since the
-tree's insertion does not change with the period.
+10 ps to spare; in the working build they stand 35.7 ps ahead at the slow
+corner. A top chain segment must not end on one of these registers, since
+its last flop feeds an engine's scan input and the project's clock check
+holds each engine's boundary to the same window. Hold repair at the fast
+corner keeps its margins, since the tree's insertion does not change with
+the period.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock, by 1.111, and leakage stays, since no
-SLVT is planned. We expect about 190 mW for the cluster against 174 mW, and
+SLVT is planned. We expected about 190 mW for the cluster against 174 mW, and
 static IR drop to grow in the same ratio, to about 0.62% in the engine and
-1.5% at the top, inside their 1% and 2% shares of the 3% limit. These are
-estimates until the grade's sign-off runs.
+1.5% at the top, inside their 1% and 2% shares of the 3% limit. The grade's
+sign-off runs of its working build measured 183.24 mW for the cluster
+(22.30 mW an engine) and 0.59% and 1.45% of drop, 2.04% added. The SRAMs'
+power is the specification's figure, so these remain estimates.
 
 Utilization
 ~~~~~~~~~~~

@@ -260,9 +260,9 @@ HANDOFF_VIEW_LABEL_cluster := dfa_cluster
 HANDOFF_VIEW_LABEL_eco := eco/dfa_cluster
 
 # Bits 61:59 of match_data are reserved and tied to 0 in release 1.3, and scan_en is held at
-# 0 in the functional mode, so these ports carry no arcs. The ECO drives the three bits
-# from its sequence counter, so its views must time them.
-HANDOFF_UNTIMED_cluster := 'match_data[59]' 'match_data[60]' 'match_data[61]' scan_en
+# 0 in the functional mode, so these ports carry no arcs. The ECO and the 1 GHz grade drive
+# the three bits from the sequence counter, so their views must time them.
+HANDOFF_UNTIMED_cluster := $(if $(GRADE_LEVEL),,'match_data[59]' 'match_data[60]' 'match_data[61]') scan_en
 HANDOFF_UNTIMED_eco := scan_en
 
 $(HANDOFF_CLUSTER_SDC): $(call stamp,$(CLUSTER_FUNC_SDC))

@@ -53,3 +53,21 @@ engine,setup_slack_ns,0.037735
 engine,synth_cells,12624
 engine,timed_endpoints,25840
 engine,wire_length_um,126316
+engine_1g,bench_accept_all_cluster_gbps,8
+engine_1g,bench_accept_all_engine_gbps,8
+engine_1g,bench_cycles,4160
+engine_1g,bench_latency_west_to_east,4
+engine_1g,bench_long_rows_gbps,54.5
+engine_1g,bench_throughput_gbps,64
+engine_1g,cell_area_um2,3262.33
+engine_1g,core_area_um2,12416.6
+engine_1g,die_area_um2,13107.7
+engine_1g,excepted_endpoints,0
+engine_1g,exceptions,2
+engine_1g,hold_slack_ns,0.013892
+engine_1g,period_ns,1
+engine_1g,power_mw,22.3008
+engine_1g,setup_slack_ns,0.012343
+engine_1g,synth_cells,13079
+engine_1g,timed_endpoints,25840
+engine_1g,wire_length_um,126298
