@@ -285,3 +285,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - flat +40.0 then +20.9 ps; run 1 moved 493 pins, run 2 keeps the 900 MHz pins
+   * - 1 GHz sign-off of the working build, both levels and the project's checks (``grade_1g_signoff_1``)
+     - sign-off, PASS at both levels
+     - +12.3 / +40.5
+     - 0
+     - +13.9 / +11.7
+     - 0
+     - 0
+     - flat +19.4 / +11.7 ps; 183.24 mW; IR 0.59% + 1.45%; 64.000 Gb/s

@@ -17,6 +17,24 @@ cluster,setup_slack_ns,0.103854
 cluster,synth_cells,4895
 cluster,timed_endpoints,11532
 cluster,wire_length_um,151592
+cluster_1g,bench_accept_all_cluster_gbps,8
+cluster_1g,bench_accept_all_engine_gbps,8
+cluster_1g,bench_cycles,4160
+cluster_1g,bench_latency_west_to_east,4
+cluster_1g,bench_long_rows_gbps,54.5
+cluster_1g,bench_throughput_gbps,64
+cluster_1g,cell_area_um2,1209.91
+cluster_1g,core_area_um2,8735.58
+cluster_1g,die_area_um2,123378
+cluster_1g,excepted_endpoints,0
+cluster_1g,exceptions,2
+cluster_1g,hold_slack_ns,0.011672
+cluster_1g,period_ns,1
+cluster_1g,power_mw,183.237
+cluster_1g,setup_slack_ns,0.040537
+cluster_1g,synth_cells,4904
+cluster_1g,timed_endpoints,11558
+cluster_1g,wire_length_um,152082
 cluster_eco,bench_accept_all_cluster_gbps,7.201
 cluster_eco,bench_accept_all_engine_gbps,7.201
 cluster_eco,bench_cycles,4160
