@@ -135,11 +135,13 @@ signoff:
 	$(MAKE) -j 2 layout-900m layout-1g
 	$(MAKE) -j 2 signoff-900m signoff-1g
 
+# Each grade's steps run one at a time, since a step's content stamps must not be taken
+# before the step that writes the file.
 layout-900m layout-1g: layout-%:
-	$(MAKE) GRADE=$* layout-grade
+	$(MAKE) -j 1 GRADE=$* layout-grade
 
 signoff-900m signoff-1g: signoff-%:
-	$(MAKE) GRADE=$* signoff-grade
+	$(MAKE) -j 1 GRADE=$* signoff-grade
 
 layout-grade:
 	$(MAKE) engine
