@@ -103,6 +103,11 @@ Results
 No path between two engines through the stations, and no path of the loop's
 SRAM reads, compare or priority select, comes within 60 ps.
 
+Scan shift was not timed again. Its constraints, at 100 MHz, are the same in
+both grades, and release 1.4's sign-off runs gave it 1.85 ns of setup slack
+at the engine and hold equal to func mode's at both levels, so the shorter
+functional period does not reach it.
+
 Diagnosis
 ---------
 

@@ -29,6 +29,26 @@ parasitics::
    PASS  spare_groups  8 groups (plan 8) ..., 0 of 6212 registers beyond 45 um
    PASS  spare_groups  6 groups (plan 6) ..., 0 of 2043 registers beyond 45 um
 
+Worst paths
+-----------
+
+The sign-off runs' own reports, in func mode, setup at the slow corner and
+hold at the fast one (ns)::
+
+   engine_1g setup  0.0123 match_ready -> u_queue.g_entry[5].u_gate.u_icg
+                    0.0166 match_ready -> u_queue.g_entry[2].u_gate.u_icg
+                    0.0181 match_ready -> u_queue.count[3]
+   engine_1g hold   0.0139 u_loop.l1_state[0] -> u_loop.l2_valid
+   cluster_1g setup 0.0405 match_ready -> g_column[3].u_match.u_head_gate.u_icg
+                    0.0408 match_ready -> g_column[3].u_match.u_tail_gate.u_icg
+   cluster_1g hold  0.0117 g_column[2].u_match.out_data[53] -> g_column[2].u_match.tail_data[53]
+
+Both levels' worst setup paths start at a ``match_ready`` port and end at
+clock gate enables, the engine's in its match queue and the top's in
+station M3. Flat timing finds the same top path worst (+19.4 ps), 21 ps
+below the top alone, since it counts the port's delay from the mean of all
+registers, the engines' included.
+
 Figures
 -------
 
