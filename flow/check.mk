@@ -143,11 +143,14 @@ layout-900m layout-1g: layout-%:
 signoff-900m signoff-1g: signoff-%:
 	$(MAKE) -j 1 GRADE=$* signoff-grade
 
+# The 1 GHz grade's testbench is the frozen one with the ECO's patch, applied to a copy.
 layout-grade:
 	$(MAKE) engine
 	$(MAKE) cluster
 ifeq ($(GRADE),900m)
 	$(MAKE) eco-synth eco-route eco-gds
+else
+	$(MAKE) eco-sources
 endif
 
 signoff-grade:
