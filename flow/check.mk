@@ -153,16 +153,24 @@ else
 	$(MAKE) eco-sources
 endif
 
+# Both clusters of the 900 MHz grade read only the engine's sign-off, so they are signed off
+# side by side.
+.PHONY: signoff-cluster-level signoff-eco-level
 signoff-grade:
 	$(call signoff_run,$(ENGINE_LEVEL))
-	$(call signoff_run,$(CLUSTER_LEVEL))
-	$(MAKE) verify
-	$(MAKE) spares-routed
+	$(MAKE) -j 2 signoff-cluster-level $(if $(GRADE_LEVEL),,signoff-eco-level)
+	$(MAKE) -j 1 verify
+	$(MAKE) -j 1 spares-routed
 ifeq ($(GRADE),900m)
+	$(MAKE) -j 1 verify-eco
+endif
+
+signoff-cluster-level:
+	$(call signoff_run,$(CLUSTER_LEVEL))
+
+signoff-eco-level:
 	$(ECO_LINK_CHECK)
 	$(call signoff_run,cluster_eco)
-	$(MAKE) verify-eco
-endif
 
 # README PICTURE
 # A small picture of the routed cluster, committed with the README, one for each grade.
@@ -209,11 +217,13 @@ $(error the hand-off needs $(handoff_missing): route both levels (and in the 900
 endif
 endif
 
-# make handoff writes both grades' views, one grade after the other.
-.PHONY: handoff handoff-grade
+# make handoff writes both grades' views side by side, each grade's one step at a time.
+.PHONY: handoff handoff-grade handoff-900m handoff-1g
 handoff:
-	$(MAKE) GRADE=900m handoff-grade
-	$(MAKE) GRADE=1g handoff-grade
+	$(MAKE) -j 2 handoff-900m handoff-1g
+
+handoff-900m handoff-1g: handoff-%:
+	$(MAKE) -j 1 GRADE=$* handoff-grade
 
 handoff-grade: $(foreach folder,$(HANDOFF_FOLDERS),$(call handoff_views,$(folder)))
 	$(MAKE) handoff-sdc-check
