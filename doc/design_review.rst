@@ -357,11 +357,14 @@ power and IR drop, and starting utilization.
        ``cluster_id`` inside a reset.
      - low
      - The plan states both points. The testbench draws ``cluster_id``
-       from 0 to 3 for each seed, so non-zero values are run, but it never
-       changes ``cluster_id`` inside a reset; that case rests on the
-       reasoning in the plan and stays open.
+       from 0 to 3 for each seed, so non-zero values are run. A directed run
+       of the grade's RTL changes ``cluster_id`` from 1 to 2 inside a reset
+       and sends, at the first accepting edge, a chunk for cluster 2 and a
+       credit on every east lane; it fails on a copy whose
+       ``cluster_id_q`` is cleared by column 0's reset stage.
      - function checks of ``cluster_1g`` (random seeds with cluster 1 to 3,
-       mutants), equivalence; open: no run changes ``cluster_id`` in reset
+       mutants), equivalence, ``make GRADE=1g verify-cluster-id`` (in
+       ``make verify`` of the grade) and ``verify-cluster-id-bad``
    * - DR28
      - Starting utilization: on the fixed outline the grade cannot start at
        exactly 54%, and the plan did not say what the floorplan check holds

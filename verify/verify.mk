@@ -6,7 +6,7 @@ VERIFY_THREADS := 2
 
 .PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad verify-eco verify-eco-bad
 
-verify: verify-scan verify-reset verify-flat verify-clock verify-latency
+verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(if $(GRADE_LEVEL),verify-cluster-id)
 
 # LEVEL INPUTS
 # A full sign-off run leaves each level's final netlist and parasitics under
@@ -237,6 +237,40 @@ $(VERIFY)/latency/files.f: $(ECO_APPLIED) $(call stamp,tb/files.f $(VERIFY_LATEN
 
 $(eval $(call verify_latency,$(VERIFY)/latency,$(VERIFY)/latency/files.f,$(VERIFY)/latency/files.f,\
   +period_ns=$(GRADE_PERIOD_NS)))
+
+# CLUSTER POSITION ACROSS A RESET
+# The grade registers cluster_id. A directed run changes it inside a reset and, at the first
+# accepting edge, sends a chunk for the new position and a credit on every east lane: the
+# chunk must reach its engine and the lanes leave west by the new position.
+VERIFY_CLUSTER_ID_MODELS := tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v
+
+# cluster_id_run: folder, RTL of the top
+define cluster_id_run
+	@mkdir -p $(1)
+	printf '%s\n' $(filter-out %/dfa_cluster.sv,$(VERIFY_LATENCY_SOURCES)) $(2) $(VERIFY_CLUSTER_ID_MODELS) \
+	  verify/cluster_id_tb.sv > $(1)/files.f
+	$(VERIFY_BENCH_SIM_CMD) -f $(1)/files.f --top cluster_id_tb > $(1)/run.log 2>&1 || { tail -20 $(1)/run.log; exit 1; }
+endef
+
+.PHONY: verify-cluster-id verify-cluster-id-bad
+verify-cluster-id: $(VERIFY)/cluster_id/report.txt
+	cat $<
+
+$(VERIFY)/cluster_id/report.txt: $(call stamp,$(VERIFY_LATENCY_SOURCES) $(VERIFY_CLUSTER_ID_MODELS) verify/cluster_id_tb.sv)
+	$(call cluster_id_run,$(@D),rtl_1g/dfa_cluster.sv)
+	! grep '^CLUSTER_ID FAIL' $(@D)/run.log
+	grep '^CLUSTER_ID PASS' $(@D)/run.log > $@
+
+# The same run on a copy of the top whose cluster_id_q is cleared by column 0's reset stage:
+# it holds 0 at the first accepting edge, so the check must fail.
+verify-cluster-id-bad:
+	@mkdir -p $(VERIFY)/bad/cluster_id
+	sed 's/^    cluster_id_q <= cluster_id;$$/    cluster_id_q <= column_rst_n[0] ? cluster_id : 2'"'"'d0;/' rtl_1g/dfa_cluster.sv \
+	  > $(VERIFY)/bad/cluster_id/dfa_cluster.sv
+	! cmp -s rtl_1g/dfa_cluster.sv $(VERIFY)/bad/cluster_id/dfa_cluster.sv
+	$(call cluster_id_run,$(VERIFY)/bad/cluster_id,$(VERIFY)/bad/cluster_id/dfa_cluster.sv)
+	if grep -q '^CLUSTER_ID PASS' $(VERIFY)/bad/cluster_id/run.log; then exit 1; fi
+	grep '^CLUSTER_ID FAIL' $(VERIFY)/bad/cluster_id/run.log
 endif
 
 # The ECO's run takes every file of the list from the patched copy, testbench included.
