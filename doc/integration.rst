@@ -575,7 +575,10 @@ for each level, with the same file names, generators and checks as the
 900 MHz grade's in build/handoff/. Every view of build/1g/handoff/ is the
 1 GHz grade's, timed at a 1.000 ns period. The cluster's GDS holds the
 1 GHz engine's layout eight times, and its Liberty views read the 1 GHz
-engine's views. There is no ECO folder in the 1 GHz grade.
+engine's views. There is no ECO folder in the 1 GHz grade. In
+the release 2.0 run its views were 0.49 to 1.88 ps pessimistic at every port
+and corner at the engine and 0.49 to 5.07 ps at the cluster, and its hand-off
+SDCs equal sign-off's slack to 0.000 ps (run record Release 2.0).
 
 .. list-table:: Engine port budgets of the 1 GHz grade, flat timing, worst of eight (ps)
    :header-rows: 1
@@ -615,6 +618,6 @@ engine's views. There is no ECO folder in the 1 GHz grade.
      - the wire to the west edge and the cluster's 445-ps budget keep their length
 
 Scan shift keeps the 900 MHz grade's budgets. Figures are from flat timing of
-the grade's working build (both sign-off runs' netlists and parasitics, slow
-corner), where the worst setup slack is +19.4 ps and the worst hold slack
+both sign-off runs' netlists and parasitics at the slow corner (release 2.0
+run), where the worst setup slack is +19.4 ps and the worst hold slack
 +11.7 ps at the fast corner, both on the top.

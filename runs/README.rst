@@ -293,3 +293,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - flat +19.4 / +11.7 ps; 183.24 mW; IR 0.59% + 1.45%; 64.000 Gb/s
+   * - release 2.0, make signoff with --release and make handoff on 2491f5e (``release_6``)
+     - sign-off, PASS at every level of both grades, release bars
+     - 1 GHz +12.3 / +40.5; 900 MHz +37.7 / +103.9 / +103.6
+     - 0
+     - 1 GHz +13.9 / +11.7; 900 MHz +12.6 / +12.9 / +12.9
+     - 0
+     - 0
+     - 1 GHz flat +19.4 / +11.7 ps, 183.24 mW, 64.000 Gb/s; hand-off 12 and 18 SDC rows within 0.05 ps
