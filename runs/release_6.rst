@@ -125,8 +125,9 @@ CI
 ``.ci/run`` passed on a clean clone of commit c8dc6ce in 28 minutes 50
 seconds and on the release commit 2491f5e in 83 minutes 37 seconds, both
 while release runs shared the machine (the second at the lowest priority).
-``make check`` now also runs the 1 GHz grade's function checks, about
-10 minutes of that time, which takes CI past its 20-minute aim.
+With the machine to itself it passed on commit 009e1b6, which records this
+run, in 19 minutes 56 seconds, the 1 GHz grade's two function checks
+included.
 
 Open
 ----
