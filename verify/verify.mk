@@ -398,3 +398,6 @@ $(eval $(call path_classes,top,TOP=dfa_cluster NETLISTS=$(VERIFY_NETLIST_$(PATHS
 $(eval $(call path_classes,flat,TOP=dfa_cluster NETLISTS="$(VERIFY_NETLISTS_$(PATHS_LEVEL))" \
   TOP_SPEF=$(VERIFY_SPEF_$(PATHS_LEVEL)_slow) BLOCK_SPEF=$(VERIFY_SPEF_engine_slow) SDC=$(PATHS_SDC_cluster) \
   LIBERTY="$(VERIFY_LIBS_slow)",$(VERIFY_NETLISTS_$(PATHS_LEVEL)) $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_$(PATHS_LEVEL)_slow)))
+
+# POWER AND HOLD STUDIES
+-include verify/power_breakdown.mk verify/power_modes.mk verify/hold_cells.mk
