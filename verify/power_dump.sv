@@ -1,0 +1,26 @@
+// Net dump of the cluster testbench's netlists for power, run as a second top.
+`timescale 1ns/1ps
+module power_dump;
+
+  // Only the nets of the top and of each engine are dumped, one level each, because the
+  // cell models' own internal wires would make the dump about twelve times larger.
+  initial begin
+    string vcd;
+    if (!$value$plusargs("vcd=%s", vcd))
+      vcd = "power_workload.vcd";
+    $dumpfile(vcd);
+    $dumpvars(1, dfa_cluster_tb.dut);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine0);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine1);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine2);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine3);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine4);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine5);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine6);
+    $dumpvars(1, dfa_cluster_tb.dut.u_engine7);
+  end
+
+  final
+    $display("POWER WINDOW 0.0000 %.4f ns, period %.4f ns, the whole run", $realtime, dfa_cluster_tb.period_ns);
+
+endmodule
