@@ -374,3 +374,95 @@ power and IR drop, and starting utilization.
        script takes the grade's die height, and the start is measured:
        54.4% against the check's 54% +/- 1.
      - floorplan check ``start_utilization`` on the grade's engine
+
+1 GHz grade power
+-----------------
+
+The grade's power plan (plan, 1 GHz grade power) was reviewed against the
+requirements, the interface and the plan alone. The reviewer worked a bank
+gate's enable when contexts of different rows, passes and start-word
+parities follow each other, the first chunk after reset, a table write while
+the engine scans, backpressure at the engine and the top's stations, scan
+shift through the new gates, hold at the fast corner with the changed tree,
+and the power estimate. Backpressure, the context switch, the unread bank's
+masking, the setup paths and the arithmetic were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR29
+     - Idle: the plan did not say that a range bank's need is read only with
+       a valid lookup. The entry of the last lookup stays on the pointer
+       bank's output, so a need taken from it alone would keep both range
+       banks clocked through every idle cycle (2.69 of the 8.07 mW saved),
+       and the need registers hold X after power-up.
+     - medium
+     - The plan states each enable. A range bank's is the L2 lookup valid,
+       which is reset, with its need, or the bank's write. The need
+       registers have no reset and are read only with that valid.
+     - engine four-state reset run of the grade (the three gates' enables
+       known from the fourth reset edge; bad input: the L2 valid without its
+       reset), idle power of the gated netlist
+   * - DR30
+     - Hold: the gate adds its delay to the macro's clock, which the macros'
+       50-ps input hold must absorb, and the plan counted no hold cells.
+     - medium
+     - The gate is fed one buffer higher than the macro's buffer was, four
+       above the register leaf. The hold cells of each layout are counted
+       against release 2.0's 528.
+     - engine sign-off hold at the fast corner, hold cells in the grade's
+       power run record
+   * - DR31
+     - The grade's RTL table listed two files and said that the engine's RTL
+       is unchanged, and the clock tree paragraph said the trees keep their
+       structure.
+     - low
+     - The table lists the three engine files of ``rtl_1g/``, and the clock
+       tree paragraph names the new gates.
+     - ``designs/engine_1g.json``, equivalence of the grade's engine
+   * - DR32
+     - The even and odd banks hold the first or second word by the start
+       word's parity, which the plan did not state, and no test aims at the
+       need's bounds. A missed swap reads a stale word for a pass whose
+       window reaches only one bank.
+     - medium
+     - The plan states the swap. A run counts the lookups of all eight
+       engines at each bound (length plus offset at 12p, 12p+1, 12p+6 and
+       12p+7, and length 0 with an offset) with both parities. Assertions
+       check that the needs equal the window's bounds and that every word
+       with a slot in the window is read.
+     - ``make GRADE=1g verify-bank-reads`` (tables and random runs) and
+       ``verify-bank-reads-bad`` (long rows reach no bound), the loop's
+       assertions in every testbench run
+   * - DR33
+     - The plan did not say in which cycle a table write opens a bank's
+       gate; opened a stage early, a range write would be lost.
+     - low
+     - Each gate takes its macro's own write enable of the same cycle, so a
+       write keeps its edge.
+     - testbench runs ``tables`` and ``random`` (writes while the engines
+       scan), the engine's closed-clock assertions
+   * - DR34
+     - The estimate took engine 0's duty for all eight engines and counted
+       macro cycles as edges.
+     - medium
+     - All eight engines' duty was counted (2,492 macro cycles saved on
+       average, 2,747 in engine 0). Sign-off powers every engine with engine
+       0's activity, and its figure on the gated build replaces the
+       estimate.
+     - sign-off ``power_mw`` of ``engine_1g`` and ``cluster_1g``
+   * - DR35
+     - Idle and scan shift were not measured after the change, and in shift
+       every bank gate is open while the macros see shifting enables.
+     - low
+     - Both modes were measured before and after with the project's power
+       script. The gates open in shift as every gate does, so sign-off's
+       shift mode clocks the macros as before, and the interface now says
+       that the tables must be loaded again after a scan test.
+     - ``make power-modes`` of both grades (run record Power modes 2)

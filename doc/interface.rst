@@ -531,3 +531,6 @@ Scan
 test enable. The engine has one chain and the cluster eight. Cluster chain
 *k* runs through a segment of top registers and then through engine *k*'s
 chain. The scan flops have an inverting output, so a chain may invert.
+The SRAMs stay clocked in shift and take the enables and data that the
+shifting registers give them, so the tables must be loaded again after a
+scan test.

@@ -841,7 +841,7 @@ Fixes by class
 RTL of the grade
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is the frozen RTL with two files replaced from ``rtl_1g/``.
+The grade's RTL is the frozen RTL with five files replaced from ``rtl_1g/``.
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +859,17 @@ The grade's RTL is the frozen RTL with two files replaced from ``rtl_1g/``.
    * - ``dfa_match_station.sv``
      - a comment on bits 61:59
      - release 1.4's text
+   * - ``dfa_engine.sv``
+     - a clock gate ahead of each SRAM, enabled by the bank's read or write
+     - power (1 GHz grade power)
+   * - ``dfa_lookup_loop.sv``
+     - the range banks' needs taken in L1, a read enable for each bank
+     - power (1 GHz grade power)
+   * - ``dfa_context_store.sv``
+     - a clock gate for each context's scan state and current byte
+     - power (1 GHz grade power)
 
-The engine's RTL is unchanged. The testbench is the frozen one with
+The testbench is the frozen one with
 ``eco/tb.patch`` applied, run at 1.000 ns, with the frozen reference model.
 
 Port budgets
@@ -948,7 +957,8 @@ corner. A top chain segment must not end on one of these registers, since
 its last flop feeds an engine's scan input and the project's clock check
 holds each engine's boundary to the same window. Hold repair at the fast
 corner keeps its margins, since the tree's insertion does not change with
-the period.
+the period. The engine's tree gains the gates of the SRAMs and of the
+contexts' scan state (1 GHz grade power).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -970,6 +980,180 @@ grade's, fixed by the chip's floorplan, so the starting utilization follows
 from the cells: 54.4% against 54.0%, inside the floorplan check's target of
 54% +/- 1 (first engine layout on the fixed outline). The floorplan script
 takes the grade's die height instead of sizing the core from its cells.
+
+1 GHz grade power
+-----------------
+
+The chip's supply and grid were planned for four 900 MHz clusters, so the
+1 GHz grade must stay within the 900 MHz grade's 173.97 mW on the sign-off
+workload: sign-off's ``power_mw`` at the typical corner, with 3.5 mW for each
+SRAM. Release 2.0 took 183.24 mW. The 9.27 mW more all come from power that
+scales with the clock.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off powers the top's own cells and adds each engine's power from the
+engine's own run. We split the release 2.0 runs of both grades by component
+and unit (run record Power breakdown 1), and measured the modes that
+sign-off does not power with our own script on the same netlists and
+parasitics (run record Power modes 1).
+
+.. list-table:: Release 2.0 on the sign-off workload, mW
+   :header-rows: 1
+
+   * - Component
+     - 900 MHz
+     - 1 GHz
+   * - SRAMs, the specification's 3.5 mW each (24)
+     - 84.00
+     - 84.00
+   * - SRAMs, the macro view's clock and data pins (24)
+     - 61.44
+     - 67.92
+   * - engine cells (8)
+     - 24.20
+     - 26.48
+   * - top cells
+     - 4.32
+     - 4.83
+   * - cluster
+     - 173.97
+     - 183.24
+
+The macro view charges 1.345 pJ on each edge of ``clk``, 2.69 pJ a cycle,
+whatever ``ce_in`` is. That is 8.07 mW of an engine's 11.80 mW beyond the
+fixed figure at 1 GHz, and 64.6 mW of the cluster's. On the workload the
+loop reads the pointer bank in 92.3% of the cycles, and a range bank only in
+the cycles of a lookup whose window reaches its word. Yet the macros are
+clocked in every cycle, and all the time while the cluster is idle.
+
+Of the engine's 6,212 registers, 1,170 have no clock gate and take 93% of
+its register power. 748 of them are clocked at every edge but change in
+under 5% of the cycles. The largest group that is clocked at every edge but
+changes only at its context's fill, write-back and reset is the context
+store's scan state and current byte (30 registers a context, 360 an engine).
+The context's ``busy``, which a grant sets, changes twice a lookup. The lookup
+loop's stage registers load in every cycle, but their stage is valid in
+92.4% of the cycles, so they hold only while the engine is idle.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 16 24
+
+   * - Component
+     - Fix
+     - Saving, estimated
+     - Cost
+   * - SRAM clocks
+     - Each macro is clocked through a ``clock_gate`` of its own, open in the
+       cycles that read or write it (below).
+     - 2,747 of 12,480 macro cycles, 1.78 mW an engine on the workload;
+       8.07 mW an engine in idle
+     - three gates, two registers, an adder and two compares an engine
+   * - context scan state
+     - The 30 registers of each context that change only at its fill or
+       write-back (``full``, ``head``, ``index``, ``pass``, ``state`` and
+       the current byte) are clocked through a gate of the context, open
+       for the context's fill, its write-back and reset. ``busy``, which a
+       grant sets, stays on the free clock.
+     - 360 registers clocked about one cycle in twelve: 0.3 to 0.4 mW an
+       engine
+     - twelve gates an engine; hold between the free and the gated
+       registers
+   * - loop stage registers
+     - none. They hold only in the 7.6% of workload cycles with no lookup.
+     - about 0.1 mW an engine
+     - seven gates on the loop's clock, skew on the loop's paths
+   * - clock trees
+     - none. Their buffers carry 1.0 mW an engine and 0.8 mW at the top.
+     - not estimated
+     - the trees' skew and the hold cells that follow it
+   * - threshold voltage
+     - none. Cell leakage is under 0.01 mW at the typical corner. The
+       macros' 0.39 mW an engine is their view's.
+     - none
+     - none
+   * - hold cells
+     - none. The top's bus hold cells have a known cause (run record 1 GHz
+       top hold 1) and take well under 0.1 mW.
+     - under 0.1 mW
+     - a flow change shared by both grades
+
+Sign-off powers every engine with engine 0's activity. Over all eight
+engines of the workload run the gates would save 2,492 macro cycles on
+average (1.61 mW), so the two fixes are expected to bring the cluster to
+about 166 mW by sign-off's count and about 167 mW with each engine's own
+activity. These stay estimates until sign-off's figure on the gated build.
+
+Bank gates
+~~~~~~~~~~
+
+The gates' enables are those of the macros in the same cycle, so a macro's
+reads and writes keep their cycles:
+
+- pointer bank: the lookup valid of L0, whose pointer read is taken at this
+  edge, or the table write of the pointer table in this cycle;
+- range bank: the lookup valid of L2 and the need of the word that the bank
+  holds for this pass, or the table write of that bank in this cycle. The
+  first word comes from the odd bank when the start word is odd, so the two
+  needs swap between the banks with the start word's bit 0.
+
+A bank's need must be settled at the gate's enable before the macro's clock
+edge, and the gate is clocked with the macro, well ahead of the register
+leaves. The window of the pass, computed in L2 from the entry's length and
+offset and the pass, settles too late: the first layout with a window-based
+enable missed the gate's setup check by 95.4 ps at the tree stage. The needs
+are therefore taken in L1 from the entry just read, into two registers of
+L2: a pass reaches its first word when the row's length plus its offset
+exceeds 12 times the pass, and its second word when it exceeds that by 6.
+These are the window's own bounds (``L+o-12p > 0`` and ``> 6``), so every
+word with a slot in the window is read, and a bank is read for nothing only
+in a row of length 0 with an offset. The need registers have no reset and
+are read only with the L2 valid, which is reset. Stale data of a bank that
+was not read is masked by the window in L5, as the unread slots of a word
+are today.
+
+The gates open through their test enable in scan shift, as every gate in
+the design does. The macros then see shifting values on their enables, as
+in release 2.0, so the tables must be loaded again after a scan test.
+
+Checks
+~~~~~~
+
+- Assertions in the loop check at every lookup that the need registers equal
+  the window's bounds and that every word with a slot in the window is read.
+  Assertions in the engine check that each bank's gate is closed in every
+  cycle that neither reads nor writes it.
+- ``make GRADE=1g verify-bank-reads`` counts the lookups of all eight
+  engines at each bound (length plus offset at 12p, 12p+1, 12p+6 and 12p+7,
+  and length 0 with an offset) with both start-word parities, in the
+  testbench's tables and random runs, and fails where a case is not reached.
+- The four-state reset run of the engine holds the three bank gates'
+  enables known from the fourth reset edge on.
+- The locked testbench, coverage, mutants and equivalence of both levels,
+  as for every change of the grade's RTL.
+
+Cost in timing, area and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The macro reads kept over 570 ps of setup in release 2.0 and the macro
+  inputs over 230 ps, so the gate's delay costs nothing that binds. The
+  extent adder and two compares sit on the path from the pointer read to
+  L2, which kept 575 ps.
+- Hold into the macros was the reason for clocking them three buffers above
+  their leaf. The gate adds its delay ahead of the macro's buffer, so the
+  gate is fed one buffer higher, four above the leaf, which leaves the
+  macro's clock about where it was.
+- The gated context registers are clocked through their gate, and hold
+  repair pads the paths into them from free registers.
+- Area: about 40 cells an engine before hold repair. We count the hold
+  cells of each layout against release 2.0's 528.
+
+The top's cells are unchanged.
 
 Budgets
 -------
