@@ -385,7 +385,12 @@ parities follow each other, the first chunk after reset, a table write while
 the engine scans, backpressure at the engine and the top's stations, scan
 shift through the new gates, hold at the fast corner with the changed tree,
 and the power estimate. Backpressure, the context switch, the unread bank's
-masking, the setup paths and the arithmetic were found sound.
+masking, the setup paths and the arithmetic were found sound. The gate of
+each context's scan state was added to the plan afterwards and reviewed the
+same way on its own (DR36 and DR37): a fill and a write-back of one context
+or of two in one cycle, a last write-back with a fill, a grant in the cycle
+of a write-back, reset at start and in mid-traffic, scan and hold, all found
+sound in function.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +442,8 @@ masking, the setup paths and the arithmetic were found sound.
        12p+7, and length 0 with an offset) with both parities. Assertions
        check that the needs equal the window's bounds and that every word
        with a slot in the window is read.
-     - ``make GRADE=1g verify-bank-reads`` (tables and random runs) and
-       ``verify-bank-reads-bad`` (long rows reach no bound), the loop's
+     - ``make GRADE=1g verify-gate-cases`` (tables, random and reset runs)
+       and ``verify-gate-cases-bad`` (long rows reach no bound), the loop's
        assertions in every testbench run
    * - DR33
      - The plan did not say in which cycle a table write opens a bank's
@@ -466,3 +471,25 @@ masking, the setup paths and the arithmetic were found sound.
        shift mode clocks the macros as before, and the interface now says
        that the tables must be loaded again after a scan test.
      - ``make power-modes`` of both grades (run record Power modes 2)
+   * - DR36
+     - No check covered the context gates. A gate stuck open passes every
+       run and the equivalence proof, and a missing enable term is caught
+       only if random traffic reaches it.
+     - medium
+     - An assertion in each context checks that its gate is closed without
+       its fill, write-back or reset. A run counts the contexts' fill with
+       their own write-back, a last write-back with a fill, a first chunk
+       filled behind a chunk and reset with both slots full, each into both
+       slots. The reset run holds the twelve enables known.
+     - the store's assertion in every testbench run, ``make GRADE=1g
+       verify-gate-cases``, the engine four-state reset run of the grade
+   * - DR37
+     - The plan counted the context's ``busy`` among registers that change
+       only at fill and write-back, and among those that change in under 5%
+       of the cycles, while the fix keeps ``busy`` free and a context's
+       index changes at about 7% of the cycles.
+     - low
+     - The plan names the 30 gated registers apart from ``busy`` and no
+       longer counts them among the registers that change in under 5% of
+       the cycles.
+     - plan (1 GHz grade power)

@@ -1128,12 +1128,17 @@ Checks
   the window's bounds and that every word with a slot in the window is read.
   Assertions in the engine check that each bank's gate is closed in every
   cycle that neither reads nor writes it.
-- ``make GRADE=1g verify-bank-reads`` counts the lookups of all eight
-  engines at each bound (length plus offset at 12p, 12p+1, 12p+6 and 12p+7,
-  and length 0 with an offset) with both start-word parities, in the
-  testbench's tables and random runs, and fails where a case is not reached.
-- The four-state reset run of the engine holds the three bank gates'
-  enables known from the fourth reset edge on.
+- An assertion in each context checks that its gate is closed in every
+  cycle without its fill, write-back or reset.
+- ``make GRADE=1g verify-gate-cases`` counts, over the testbench's tables,
+  random and reset runs, the lookups of all eight engines at each bound
+  (length plus offset at 12p, 12p+1, 12p+6 and 12p+7, and length 0 with an
+  offset) with both start-word parities, and the contexts' fill with their
+  own write-back, a last write-back with a fill, a first chunk filled behind
+  a chunk, and reset with both slots full, each into both slots. It fails
+  where a case is not reached.
+- The four-state reset run of the engine holds the enables of the three bank
+  gates and the twelve context gates known from the fourth reset edge on.
 - The locked testbench, coverage, mutants and equivalence of both levels,
   as for every change of the grade's RTL.
 
