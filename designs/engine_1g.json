@@ -4,15 +4,15 @@
     "rtl/dfa_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
-    "rtl/dfa_context_store.sv",
+    "rtl_1g/dfa_context_store.sv",
     "rtl/dfa_scheduler.sv",
     "rtl/dfa_range_compare.sv",
     "rtl/dfa_priority_select.sv",
-    "rtl/dfa_lookup_loop.sv",
+    "rtl_1g/dfa_lookup_loop.sv",
     "rtl/dfa_match_queue.sv",
     "rtl/dfa_credit_port.sv",
     "rtl/dfa_table_write.sv",
-    "rtl/dfa_engine.sv"
+    "rtl_1g/dfa_engine.sv"
   ],
   "inc": [],
   "clocks": [
