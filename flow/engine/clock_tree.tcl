@@ -14,6 +14,9 @@ set clock_macro_buffer BUFx12f_ASAP7_75t_R
 set clock_macro_levels 3
 set clock_macro_buffer_input A
 set clock_macro_buffer_output Y
+# A macro behind its own clock gate is fed a buffer higher, so that the gate's delay
+# leaves its clock where it was.
+set clock_macro_gate_levels 4
 set clock_register_regexp {^(SDF|DFF)}
 set clock_buffer_regexp {^(BUF|HB|INV)}
 set clock_inverter_regexp {^INV}
