@@ -36,6 +36,9 @@ def main():
     fault.add_argument("--no-reset", metavar="PORT",
                        help="the flop that drives PORT takes its own output in place of its "
                             "reset logic")
+    fault.add_argument("--no-reset-flop", metavar="NAME",
+                       help="the flop whose name starts with NAME takes its own output in place of "
+                            "its reset logic")
     args = parser.parse_args()
 
     modules = netlist.read(args.netlist)
@@ -49,6 +52,14 @@ def main():
         _, source_net = pin_net(text, written(source), "QN")
         text, old = replace_pin(text, written(target), "SI", source_net.group(1))
         print(f"{target}: SI from {old} to {source_net.group(1)}, the QN of {source}")
+    elif args.no_reset_flop is not None:
+        found = [inst for inst in module.instances
+                 if inst.name.startswith(args.no_reset_flop) and netlist.SCAN_CELL.match(inst.cell)]
+        if len(found) != 1:
+            sys.exit(f"{len(found)} flops are named {args.no_reset_flop}*")
+        driver = found[0]
+        text, old = replace_pin(text, written(driver.name), "D", driver.pins["QN"][0])
+        print(f"{driver.name}: D from {old} to its own QN {driver.pins['QN'][0]}")
     else:
         links = netlist.Connectivity(module)
         driver = None

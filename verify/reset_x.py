@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--control", action="append", default=[],
                         help="further output bits to hold known, such as west_credit[7]")
+    parser.add_argument("--internal", action="append", default=[], metavar="INSTANCE/PIN",
+                        help="a cell pin inside the level to hold known, such as a clock gate's ENA")
     parser.add_argument("--reset-edges", type=int, default=4)
     parser.add_argument("--idle-edges", type=int, default=8)
     args = parser.parse_args()
@@ -29,6 +31,12 @@ def main():
     for name in controls:
         if re.sub(r"\[\d+\]$", "", name) not in top.ports:
             raise SystemExit(f"RESET FAIL {args.top} has no port {name}")
+    cells = {inst.name: inst for inst in top.instances}
+    for name in args.internal:
+        instance, _, pin = name.rpartition("/")
+        if instance not in cells or pin not in cells[instance].pins:
+            raise SystemExit(f"RESET FAIL {args.top} has no cell pin {name}")
+        controls.append(f"dut.\\{instance} .{pin}")
 
     # Ready inputs stay high so that nothing is held back, other inputs low.
     connections = {"clk": "clk", "rst_n": "rst_n", "scan_en": "1'b0"}
@@ -55,12 +63,13 @@ def main():
     for name in controls:
         lines.append(f"        if ($isunknown({name})) begin")
         lines.append("          unknown++;")
-        lines.append(f"          $display(\"RESET UNKNOWN edge %0d: {name} = %b\", edge_number, {name});")
+        label = name.replace("\\", "")
+        lines.append(f"          $display(\"RESET UNKNOWN edge %0d: {label} = %b\", edge_number, {name});")
         lines.append("        end")
     lines.append("      end")
     lines.append("      #4 clk = 1'b0;")
     lines.append("    end")
-    listing = ", ".join(f"{name} %b" for name in controls)
+    listing = ", ".join(f"{name.replace(chr(92), '')} %b" for name in controls)
     lines.append(f"    $display(\"RESET after {args.reset_edges} low and {args.idle_edges} high edges: "
                  f"{listing}\", {', '.join(controls)});")
     lines.append("    if (unknown == 0)")

@@ -6,7 +6,7 @@ VERIFY_THREADS := 2
 
 .PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad verify-eco verify-eco-bad
 
-verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(if $(GRADE_LEVEL),verify-cluster-id)
+verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(if $(GRADE_LEVEL),verify-cluster-id verify-gate-cases)
 
 # LEVEL INPUTS
 # A full sign-off run leaves each level's final netlist and parasitics under
@@ -105,7 +105,11 @@ $(foreach level,engine cluster eco,$(eval $(call verify_scan,$(level))))
 verify-reset: $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log
 	grep -h '^RESET after' $^
 
-VERIFY_RESET_FLAGS_engine :=
+# The 1 GHz grade's bank and context clock gates must have a known enable once the reset
+# has taken.
+VERIFY_RESET_GATES_engine := $(foreach gate,pointer even odd,u_gate_$(gate).u_icg) \
+  $(foreach context,0 1 2 3 4 5 6 7 8 9 10 11,u_store.g_context[$(context)].u_context_gate.u_icg)
+VERIFY_RESET_FLAGS_engine := $(if $(GRADE_LEVEL),$(foreach gate,$(VERIFY_RESET_GATES_engine),--internal '$(gate)/ENA'))
 VERIFY_RESET_FLAGS_cluster := --control 'west_credit[7]' --control 'west_credit[15]' --control 'west_credit[23]' \
   --control 'west_credit[31]' $(if $(GRADE_LEVEL),--control 'match_data[59]' --control 'match_data[60]' \
   --control 'match_data[61]')
@@ -271,6 +275,43 @@ verify-cluster-id-bad:
 	$(call cluster_id_run,$(VERIFY)/bad/cluster_id,$(VERIFY)/bad/cluster_id/dfa_cluster.sv)
 	if grep -q '^CLUSTER_ID PASS' $(VERIFY)/bad/cluster_id/run.log; then exit 1; fi
 	grep '^CLUSTER_ID FAIL' $(VERIFY)/bad/cluster_id/run.log
+
+# CASES AT THE GRADE'S CLOCK GATES
+# The grade reads a range bank only when the pass's window reaches its word, and clocks a
+# context's scan state only at its fill, write-back and reset. Over the testbench's tables,
+# random and reset runs, every engine's lookups must reach each bank bound with both
+# start-word parities, and its contexts each gate case with both slots, while the RTL's
+# assertions check every cycle. The long-rows run alone reaches none of the bounds.
+VERIFY_GATE_TESTS := tables random reset
+gate_case_run = $(VERIFY_BENCH_SIM_CMD) -f $(VERIFY)/latency/files.f verify/gate_cases.sv \
+  --top dfa_cluster_tb --top gate_cases +test=$(2) +period_ns=$(GRADE_PERIOD_NS) --seed 1 > $(1) 2>&1
+# gate_case_sum: run logs. Sums each case over the runs and fails where a count is 0.
+gate_case_sum = awk '/^GATE CASE /{name = $$3; for (i = 4; i <= NF - 2; i++) name = name " " $$i; \
+  first[name] += $$(NF - 1); second[name] += $$NF; if (!(name in seen)) { seen[name] = 1; order[++count] = name } } \
+  END { if (count == 0) { print "GATE CASES FAIL no case in the logs"; exit 1 } \
+  for (i = 1; i <= count; i++) { printf "%-38s %6d %6d\n", order[i], first[order[i]], second[order[i]]; \
+  if (first[order[i]] == 0 || second[order[i]] == 0) missing++ } \
+  if (missing) { print "GATE CASES FAIL " missing " cases not reached both ways"; exit 1 } print "GATE CASES PASS" }' $(1)
+
+.PHONY: verify-gate-cases verify-gate-cases-bad
+verify-gate-cases: $(VERIFY)/gate_cases/report.txt
+	cat $<
+
+$(VERIFY)/gate_cases/report.txt: $(foreach test,$(VERIFY_GATE_TESTS),$(VERIFY)/gate_cases/$(test).log)
+	$(call gate_case_sum,$^) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(VERIFY)/gate_cases/%.log: $(VERIFY)/latency/files.f $(call stamp,verify/gate_cases.sv)
+	@mkdir -p $(@D)
+	$(call gate_case_run,$@.tmp,$*) || { tail -20 $@.tmp; exit 1; }
+	grep -q '^BENCH PASS' $@.tmp
+	mv $@.tmp $@
+
+verify-gate-cases-bad: $(VERIFY)/latency/files.f
+	@mkdir -p $(VERIFY_BAD)/gate_cases
+	$(call gate_case_run,$(VERIFY_BAD)/gate_cases/long_rows.log,long_rows)
+	grep -q '^BENCH PASS' $(VERIFY_BAD)/gate_cases/long_rows.log
+	if $(call gate_case_sum,$(VERIFY_BAD)/gate_cases/long_rows.log); then exit 1; fi
 endif
 
 # The ECO's run takes every file of the list from the patched copy, testbench included.
@@ -311,6 +352,16 @@ verify-bad: $(VERIFY_NETLIST_engine) $(VERIFY_NETLISTS_cluster) $(VERIFY)/models
 	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/cluster_reset.f --top reset_x_tb > $(VERIFY_BAD)/cluster_reset.log \
 	  2>&1; then exit 1; fi
 	grep -m 3 '^RESET' $(VERIFY_BAD)/cluster_reset.log
+ifneq ($(GRADE_LEVEL),)
+	@echo "reset: the loop's L2 valid holds its own value, so the bank gates' enables stay unknown"
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_gate_reset.v --module dfa_engine \
+	  --no-reset-flop 'u_loop.l2_valid'
+	sed 's#^$(VERIFY_NETLIST_engine)$$#$(VERIFY_BAD)/engine_gate_reset.v#' $(VERIFY)/reset/engine/files.f \
+	  > $(VERIFY_BAD)/gate_reset.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/gate_reset.f --top reset_x_tb > $(VERIFY_BAD)/gate_reset.log 2>&1; \
+	  then exit 1; fi
+	grep -m 3 '^RESET' $(VERIFY_BAD)/gate_reset.log
+endif
 	@echo "flat timing: the functional constraints with 300 ps of setup uncertainty"
 	if $(VERIFY_TIMING_ENV) TOP=dfa_cluster MODE=func CORNER=slow REPORT_DIR=$(VERIFY_BAD)/flat \
 	  NETLISTS="$(VERIFY_NETLISTS_cluster)" TOP_SPEF=$(VERIFY_SPEF_cluster_slow) BLOCK_SPEF=$(VERIFY_SPEF_engine_slow) \
@@ -400,4 +451,4 @@ $(eval $(call path_classes,flat,TOP=dfa_cluster NETLISTS="$(VERIFY_NETLISTS_$(PA
   LIBERTY="$(VERIFY_LIBS_slow)",$(VERIFY_NETLISTS_$(PATHS_LEVEL)) $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_$(PATHS_LEVEL)_slow)))
 
 # POWER AND HOLD STUDIES
--include verify/power_breakdown.mk verify/power_modes.mk verify/hold_cells.mk
+include verify/power_breakdown.mk verify/power_modes.mk verify/hold_cells.mk
