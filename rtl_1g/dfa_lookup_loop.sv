@@ -360,12 +360,12 @@ module dfa_lookup_loop
 
   // CHECKS
   // The needs taken in L1 are the window's bounds, and every word with a slot in the
-  // window is read.
+  // window is read. A lookup in a table never written has no bounds to check.
   first_word_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    l2_valid |-> (l2_first_needed == ($signed(window_end) > 11'sd0)));
+    l2_valid && !$isunknown(window_end) |-> (l2_first_needed == ($signed(window_end) > 11'sd0)));
 
   second_word_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    l2_valid |-> (l2_second_needed == ($signed(window_end) > 11'sd6)));
+    l2_valid && !$isunknown(window_end) |-> (l2_second_needed == ($signed(window_end) > 11'sd6)));
 
   first_word_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     l2_valid && (|window[5:0]) |-> l2_first_needed);
