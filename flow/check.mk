@@ -14,6 +14,7 @@ check:
 	$(MAKE) check-function
 	$(MAKE) eco-function
 	$(MAKE) GRADE=1g check-function
+	$(MAKE) GRADE=1g verify-gate-cases
 	$(MAKE) check-engine
 	$(MAKE) check-cluster
 

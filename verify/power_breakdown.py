@@ -308,12 +308,14 @@ def engine_unit(name):
                           ("u_scheduler.", "u_scheduler")):
         if name.startswith(prefix):
             return label
+    if re.match(r"u_gate_(pointer|even|odd)\.", name):
+        return "bank gates"
     return "engine top"
 
 
 ENGINE_LABEL_ROWS = {"u_loop": "lookup loop", "u_store": "context store", "u_queue": "match queue",
                      "u_credit": "credit port", "u_table_write": "table write", "u_scheduler": "scheduler",
-                     "engine top": "port registers and input logic"}
+                     "bank gates": "SRAM clock gates", "engine top": "port registers and input logic"}
 
 
 def cluster_unit(name):
@@ -743,14 +745,15 @@ def level_report(args):
     for gate in sorted(gates):
         registers, inner_gates, macros = clock_sinks(design, design.net(design.instances[gate].pins["GCLK"][0]),
                                                      clock_cells, False)
-        fail_unless(not inner_gates and not macros, f"{gate} clocks another gate or a macro")
+        fail_unless(not inner_gates, f"{gate} clocks another gate")
+        fail_unless(not (macros and registers), f"{gate} clocks both registers and a macro")
         for register in registers:
             gate_of[register] = gate
         enable = pin_activity(gate, ("ENA",))
         pulses = pin_activity(gate, ("GCLK",))[0] / (2 * cycles_per_second)
         label = anchor_label[gate]
         gate_lines.append((gate, label, f"{enable[1]:.4f}", f"{enable[0] / cycles_per_second:.4f}", f"{pulses:.4f}",
-                           len(registers)))
+                           f"macro {' '.join(sorted(macros))}" if macros else len(registers)))
         entry = gate_unit[label]
         entry[0] += 1
         entry[1] += len(registers)
