@@ -1064,8 +1064,16 @@ Fixes
        engine
      - twelve gates an engine; hold between the free and the gated
        registers
+   * - match queue output register
+     - none. Its load follows ``match_ready``, the engine's tightest input
+       (630 ps budget), which a gate's early clock and setup would shorten
+       further.
+     - about 0.1 mW an engine
+     - a gate on the ready's path
    * - loop stage registers
      - none. They hold only in the 7.6% of workload cycles with no lookup.
+       The targets of L4 and L5 often keep their value on the workload
+       because its rule group uses 16 states, not for lack of work.
      - about 0.1 mW an engine
      - seven gates on the loop's clock, skew on the loop's paths
    * - clock trees
