@@ -236,7 +236,8 @@ cluster-bumps`` writes from the routed cluster. The chip must place its bumps
 on these sites.
 
 The specification allows 3% of static IR drop per rail, and the two levels'
-drops add, so the limit is divided between them:
+drops add, so the limit is divided between them. Both grades are measured at
+their own workload power:
 
 .. list-table::
    :header-rows: 1
@@ -244,24 +245,56 @@ drops add, so the limit is divided between them:
    * - Level
      - Share
      - Measured from
-     - Measured
-     - Run
+     - 900 MHz grade
+     - 1 GHz grade
    * - engine
      - 1.0%
      - its M6 supply pins
-     - 0.43%
-     - engine sign-off 4
+     - 0.56%
+     - 0.41%
    * - top
      - 2.0%
      - the M9 bumps
      - 1.38%
-     - cluster sign-off 3
+     - 1.31%
 
 The shares use the whole 3%, and the analysis takes the bumps as ideal
 sources, so any drop ahead of the bumps, in the package or in a grid of the
-chip's own, has no share left. Each SRAM counts 3.5 mW in the engine's
-analysis. On the testbench's workload the cluster draws 173.5 mW, 169.2 mW of
-it in the engines (cluster sign-off 3).
+chip's own, has no share left.
+
+The cluster's power at the typical corner, by mode, is below. The workload
+is the testbench's, which sign-off powers; idle (clock running, tables
+loaded, no chunk) and scan shift at 100 MHz are measured by the project's
+own script on the same netlists and parasitics (run records Power modes 1
+and Power modes 2). Each SRAM counts the specification's 3.5 mW in every
+mode, beside its view's own power. Every SRAM figure is an estimate, since
+the SRAMs have a typical-only view.
+
+.. list-table:: Cluster power, mW at TT
+   :header-rows: 1
+
+   * - Mode
+     - 900 MHz grade
+     - 1 GHz grade
+   * - workload, sign-off
+     - 173.97
+     - 166.00
+   * - workload, the project's script
+     - 173.90
+     - 167.26
+   * - idle
+     - 162.78
+     - 102.83
+   * - scan shift at 100 MHz
+     - 110.90
+     - 111.17
+   * - of each mode, the SRAMs' fixed figure
+     - 84.00
+     - 84.00
+
+The 1 GHz grade gates each SRAM's clock by its reads and writes, so its idle
+power is mostly the fixed SRAM figure. In the 900 MHz grade the SRAMs' clock
+pins take 61 mW in idle as under load.
 
 Scan
 ----

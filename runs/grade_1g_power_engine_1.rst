@@ -153,3 +153,21 @@ Sign-off reads the RTL for its mutants without assertions, so the
 closed-clock assertions, which catch it in the project's own simulations
 (the simulator, ``+test=workload``, the assertion fails in the first idle
 cycle), do not count there. It stays a listed survivor.
+
+Cluster on run 6
+----------------
+
+The grade's cluster was laid out again on run 6's views with no change of
+its own (router's final report +52.8 and +13.0 ps), and ``signoff run
+signoff/cluster_1g.toml --record`` renewed its rows of ``runs/signoff.csv``:
+166.00 mW on the workload against 183.24 mW, setup +52.6 ps, hold +12.3 ps,
+top drop 1.31%, 7,996 placed cells against 8,135. Every check passed but
+``levels``, which refused the engine's run because the loop's bound
+assertions had been edited after it (the edit changes no netlist; see the
+commit that makes them skip an unknown entry). The release run signs both
+levels off again on the final RTL. ``make GRADE=1g verify`` passed on these
+two runs: flat timing +31.6 ps setup (``match_ready`` into station M3's
+clock gate) and +12.3 ps hold at the fast corner, every engine budget met in
+all eight placements, scan shift through all chains with no miss, the
+four-state reset with the fifteen new gate enables known, clock windows,
+latencies 4, 3 and 5 to 2, the ``cluster_id`` run and the gate cases.

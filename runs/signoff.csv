@@ -23,18 +23,18 @@ cluster_1g,bench_cycles,4160
 cluster_1g,bench_latency_west_to_east,4
 cluster_1g,bench_long_rows_gbps,54.5
 cluster_1g,bench_throughput_gbps,64
-cluster_1g,cell_area_um2,1209.91
+cluster_1g,cell_area_um2,1200.02
 cluster_1g,core_area_um2,8735.58
 cluster_1g,die_area_um2,123378
 cluster_1g,excepted_endpoints,0
 cluster_1g,exceptions,2
-cluster_1g,hold_slack_ns,0.011672
+cluster_1g,hold_slack_ns,0.012291
 cluster_1g,period_ns,1
-cluster_1g,power_mw,183.237
-cluster_1g,setup_slack_ns,0.040537
-cluster_1g,synth_cells,4904
+cluster_1g,power_mw,165.999
+cluster_1g,setup_slack_ns,0.052556
+cluster_1g,synth_cells,4909
 cluster_1g,timed_endpoints,11558
-cluster_1g,wire_length_um,152082
+cluster_1g,wire_length_um,152159
 cluster_eco,bench_accept_all_cluster_gbps,7.201
 cluster_eco,bench_accept_all_engine_gbps,7.201
 cluster_eco,bench_cycles,4160
@@ -77,15 +77,15 @@ engine_1g,bench_cycles,4160
 engine_1g,bench_latency_west_to_east,4
 engine_1g,bench_long_rows_gbps,54.5
 engine_1g,bench_throughput_gbps,64
-engine_1g,cell_area_um2,3262.33
+engine_1g,cell_area_um2,3263.51
 engine_1g,core_area_um2,12416.6
 engine_1g,die_area_um2,13107.7
 engine_1g,excepted_endpoints,0
 engine_1g,exceptions,2
-engine_1g,hold_slack_ns,0.013892
+engine_1g,hold_slack_ns,0.014563
 engine_1g,period_ns,1
-engine_1g,power_mw,22.3008
-engine_1g,setup_slack_ns,0.012343
-engine_1g,synth_cells,13079
-engine_1g,timed_endpoints,25840
-engine_1g,wire_length_um,126298
+engine_1g,power_mw,20.149
+engine_1g,setup_slack_ns,0.009092
+engine_1g,synth_cells,12670
+engine_1g,timed_endpoints,25878
+engine_1g,wire_length_um,130293
