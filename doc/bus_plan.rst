@@ -724,7 +724,10 @@ grade's 1.000 ns, slow corner.
 
 Against the 900 MHz grade the spine's repair buffers stay about the same and
 the hold buffers grow from 345 to 429, 330 of them between the west port and
-the ingress (180 in the 900 MHz grade). The reason for that growth was not
-looked into; hold passes at the fast corner in both grades. The match port's
+the ingress (180 in the 900 MHz grade). The input budgets' reference
+register is chosen before the wires are estimated, and in the 1 GHz grade it
+lands ahead of the wired mean, so the west port's hold checks start from an
+earlier clock (run record 1 GHz top hold 1). Hold passes at the fast corner
+in both grades. The match port's
 ``match_ready`` into M3 is the worst bus path of both grades, since its
 555-ps input delay leaves 410 ps at 1.000 ns.

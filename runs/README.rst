@@ -301,3 +301,43 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - 1 GHz flat +19.4 / +11.7 ps, 183.24 mW, 64.000 Gb/s; hand-off 12 and 18 SDC rows within 0.05 ps
+   * - power of both grades by component from release 2.0's sign-off runs (``power_breakdown_1``)
+     - sign-off reports
+     -
+     -
+     -
+     -
+     -
+     - SRAM view's clock pins 64.6 of the 1 GHz cluster's 99.2 mW beyond the fixed SRAM figure
+   * - power by mode of release 2.0, the project's script (``power_modes_1``)
+     - routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 1 GHz cluster: workload 183.18, idle 170.88, shift 110.69 mW
+   * - cause of the 1 GHz top's bus hold cells (``grade_1g_top_hold_1``)
+     - routed
+     -
+     -
+     -
+     -
+     -
+     - 469 against 372 hold cells; reference register chosen before the wire estimates
+   * - 1 GHz engine power runs 1 to 6 and the cluster on run 6 (``grade_1g_power_engine_1``)
+     - sign-off
+     - +9.1 / +52.6
+     - 0
+     - +14.6 / +12.3
+     - 0
+     - 0
+     - engine 22.30 -> 20.15 mW, cluster 183.24 -> 166.00 mW; flat +31.6 / +12.3 ps
+   * - power by mode of the gated 1 GHz build (``power_modes_2``)
+     - routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 1 GHz cluster: workload 167.26, idle 102.83, shift 111.17 mW
