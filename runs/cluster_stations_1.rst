@@ -371,8 +371,8 @@ Sign-off slack and electrical
 -----------------------------
 
 The sign-off command's slack and electrical checks ran once, on run 4's
-``final.def`` (``signoff run signoff/cluster.toml --only slack,electrical -j 4
---out /var/cache/bench-dfa/b12/so_try``), and passed::
+``final.def`` (``signoff run signoff/cluster.toml --only slack,electrical -j 4``
+with ``--out`` a scratch folder), and passed::
 
    PASS  electrical   13 of 13 items passed, 124 s
    PASS  slack        36 of 36 items passed, 125 s

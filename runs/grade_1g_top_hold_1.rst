@@ -10,10 +10,11 @@ startpoints and endpoints it serves and read the clocks of those paths at the
 stages where the cells went in. No flow, RTL or constraint was changed.
 
 The release builds were read in place with the new report
-(``verify/hold_cells.tcl``, make rules in ``verify/hold_cells.mk``)::
+(``verify/hold_cells.tcl``, make rules in ``verify/hold_cells.mk``), with
+``RELEASE`` the release run's build folder::
 
-   make GRADE=900m HOLD_CELLS_BUILD=/var/cache/bench-dfa/rel20_build hold-cells
-   make GRADE=1g HOLD_CELLS_BUILD=/var/cache/bench-dfa/rel20_build/1g hold-cells
+   make GRADE=900m HOLD_CELLS_BUILD=$RELEASE hold-cells
+   make GRADE=1g HOLD_CELLS_BUILD=$RELEASE/1g hold-cells
 
 ``HOLD_CELLS_DIR`` pointed the reports at a scratch folder. Each call times
 three views in the router's Tcl session, about 3 s each:

@@ -22,11 +22,11 @@ LEFs give pin directions and cell areas. The engine's fixed SRAM power is
 own run's ``power_mw``. The bus toggles come from ``verify/bus_probe.sv``, a
 second top module beside the locked testbench, run on RTL with
 ``+test=workload``. The rules are in ``verify/power_breakdown.mk``, and the
-release build was read in place::
+release build was read in place, ``RELEASE`` being its folder::
 
-   make power-breakdown POWER_SIGNOFF=/var/cache/bench-dfa/rel20_build/signoff
-   make GRADE=1g power-breakdown POWER_SIGNOFF=/var/cache/bench-dfa/rel20_build/1g/signoff \
-     POWER_TB=/var/cache/bench-dfa/rel20_build/1g/eco/src/tb/dfa_cluster_tb.sv \
+   make power-breakdown POWER_SIGNOFF=$RELEASE/signoff
+   make GRADE=1g power-breakdown POWER_SIGNOFF=$RELEASE/1g/signoff \
+     POWER_TB=$RELEASE/1g/eco/src/tb/dfa_cluster_tb.sv \
      POWER_RTL_SWAP="rtl_1g/dfa_cluster.sv rtl_1g/dfa_match_station.sv"
 
 ``POWER_OUT`` pointed the reports at a scratch folder. The 1 GHz simulation

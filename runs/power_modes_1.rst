@@ -404,12 +404,13 @@ earlier run of the same targets. The dumps are 193, 28 and 78 MB.
 
 The figures come from these commands on commit 2491f5e's data, with the
 rules of ``verify/power_modes.mk`` (outputs in ``power/modes`` below each
-``BUILD``)::
+``BUILD``), ``RELEASE`` being the release run's build folder and ``SCRATCH``
+a folder of our own::
 
-   make -j 4 BUILD=/var/cache/bench-dfa/pw/modes \
-     POWER_MODES_FROM=/var/cache/bench-dfa/rel20_build power-modes
-   make -j 4 GRADE=1g BUILD=/var/cache/bench-dfa/pw/modes/1g \
-     POWER_MODES_FROM=/var/cache/bench-dfa/rel20_build/1g power-modes
+   make -j 4 BUILD=$SCRATCH \
+     POWER_MODES_FROM=$RELEASE power-modes
+   make -j 4 GRADE=1g BUILD=$SCRATCH/1g \
+     POWER_MODES_FROM=$RELEASE/1g power-modes
 
 Without ``POWER_MODES_FROM`` the rules read the build's own sign-off runs,
 cell models and patched testbench, as the other checks of ``make verify`` do.
