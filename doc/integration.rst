@@ -609,9 +609,9 @@ for each level, with the same file names, generators and checks as the
 1 GHz grade's, timed at a 1.000 ns period. The cluster's GDS holds the
 1 GHz engine's layout eight times, and its Liberty views read the 1 GHz
 engine's views. There is no ECO folder in the 1 GHz grade. In
-the release 2.0 run its views were 0.49 to 1.88 ps pessimistic at every port
-and corner at the engine and 0.49 to 5.07 ps at the cluster, and its hand-off
-SDCs equal sign-off's slack to 0.000 ps (run record Release 2.0).
+the release 2.1 run its views were 0.49 to 2.12 ps pessimistic at every port
+and corner at the engine and 0.49 to 2.63 ps at the cluster, and its hand-off
+SDCs equal sign-off's slack within 0.05 ps (run record Release 2.1).
 
 .. list-table:: Engine port budgets of the 1 GHz grade, flat timing, worst of eight (ps)
    :header-rows: 1
@@ -623,34 +623,34 @@ SDCs equal sign-off's slack to 0.000 ps (run record Release 2.0).
      - Reason
    * - ``chunk_*``
      - in 500
-     - 223.0 (500)
+     - 207.2 (500)
      - half the period, as in the 900 MHz grade
    * - ``rst_n``
      - in 500
-     - 354.6 (500)
+     - 393.4 (500)
      - as the chunk inputs
    * - ``scan_in``
      - in 500
-     - 257.6 (500)
+     - 256.7 (500)
      - as the chunk inputs
    * - ``match_ready``, ``credit_ready``
      - in 630
-     - 562.1 (630), 423.8 (630)
+     - 564.2 (630), 393.2 (630)
      - the valid-to-ready path leaves the top 380 ps, 20 ps more of it to the readies than the period's scale gives
    * - ``match_valid``, ``credit_valid``
      - out 785
-     - 135.5 (180) and 593.1 (785), 126.5 (180) and 298.3 (785)
+     - 140.3 (180) and 543.4 (785), 148.8 (180) and 259.6 (785)
      - (1000 - 785) + top + (1000 - 630) within 1000 - 35 ps
    * - ``match_data``, ``credit_context``
      - out 500
-     - 195.0 (465) and 197.0 (500), 165.1 (465) and 154.9 (500)
+     - 207.3 (465) and 198.6 (500), 210.2 (465) and 141.1 (500)
      - half the period
    * - ``scan_out``
      - out 730
-     - 178.4 (235) and 631.0 (730)
+     - 182.3 (235) and 664.6 (730)
      - the wire to the west edge and the cluster's 445-ps budget keep their length
 
 Scan shift keeps the 900 MHz grade's budgets. Figures are from flat timing of
-both sign-off runs' netlists and parasitics at the slow corner (release 2.0
-run), where the worst setup slack is +19.4 ps and the worst hold slack
-+11.7 ps at the fast corner, both on the top.
+both sign-off runs' netlists and parasitics at the slow corner (release 2.1
+run), where the worst setup slack is +31.6 ps and the worst hold slack
++12.3 ps at the fast corner, both on the top.

@@ -341,3 +341,11 @@ SRAMs rest on their typical-only view and are estimates.
      -
      -
      - 1 GHz cluster: workload 167.26, idle 102.83, shift 111.17 mW
+   * - release 2.1, make signoff with --release, make handoff and the power targets on 6817b08 (``release_7``)
+     - sign-off, PASS at every level of both grades, release bars
+     - 1 GHz +9.1 / +52.6; 900 MHz +37.7 / +103.9 / +103.6
+     - 0
+     - 1 GHz +14.6 / +12.3; 900 MHz +12.6 / +12.9 / +12.9
+     - 0
+     - 0
+     - 1 GHz flat +31.6 / +12.3 ps, 166.00 mW (idle 102.83, shift 111.17), 64.000 Gb/s; hand-off 12 and 18 SDC rows within 0.05 ps

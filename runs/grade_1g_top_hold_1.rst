@@ -339,3 +339,16 @@ Not checked
   the west port's share is explained.
 - Only ``func`` mode was timed. The signoff view has the fast corner only.
 - The engine's hold cells were not grouped.
+
+Release 2.1
+-----------
+
+The engine of release 2.1 has a new clock tree (gated SRAMs and contexts),
+which moved the tap lines' targets again. On the same scripts the pick fell
+on ``g_column[1].u_credit.lane_credit[0]``, 0.2 ps from the mean at the tree
+stage's fast corner, and the top took 195 hold cells at the tree stage and
+301 in all, 183 of them between the west port and the ingress
+(``make GRADE=1g hold-cells`` on the working build whose layouts the
+release run rebuilt unchanged). The cause stands as above: the count
+follows where the pick lands.
+
