@@ -137,11 +137,30 @@ record 1 GHz top hold 1). The starting utilization is the floorplan check's
 scripts). The engine's surviving mutant is the pointer bank's enable stuck
 at 1, which changes no port (run record 1 GHz engine power 1).
 
+Worst paths
+-----------
+
+The 1 GHz grade's worst paths in sign-off's own reports (func mode, setup at
+SS, hold at FF)::
+
+   engine_1g setup  match_ready -> u_queue.g_entry[4].u_gate.u_icg          +0.0091 ns
+   engine_1g hold   u_queue.g_entry[4].record[24] -> u_queue.g_entry[6].record[55]   +0.0146 ns
+   cluster_1g setup match_ready -> g_column[3].u_match.u_tail_gate.u_icg    +0.0526 ns
+   cluster_1g hold  g_column[0].u_match.out_data[19] -> g_column[0].u_match.tail_data[21]   +0.0123 ns
+   flat setup       match_ready -> g_column[3].u_match.u_tail_gate.u_icg    +31.6 ps
+
+Neither the bank gates nor the context gates are on a worst path; the
+engine's is the ready input into the queue's entry gates, as in release 2.0.
+
 CI
 --
 
 ``.ci/run`` passed on a clean clone of the release commit 6817b08 in 96
-minutes 46 seconds, at the lowest priority beside this release run.
+minutes 46 seconds, at the lowest priority beside this release run, and on
+commit e04d13f, which records this run, in 24 minutes 6 seconds with the
+machine to itself (19 minutes 56 seconds for release 2.0's recording
+commit). The new gate-case runs add about half a minute; the rest of the
+rise was not looked into, and CI is now over its 20-minute aim.
 
 Open
 ----
