@@ -534,3 +534,195 @@ chain. The scan flops have an inverting output, so a chain may invert.
 The SRAMs stay clocked in shift and take the enables and data that the
 shifting registers give them, so the tables must be loaded again after a
 scan test.
+
+BENCH-DFA 2K
+------------
+
+BENCH-DFA 2K is a derivative for rule groups of up to 2,048 states. Each
+engine runs one compiled DFA of up to 2,048 states. Its pointer table is one
+256 x 256 SRAM (``fakeram7_256x256``) and its two range banks stay 256 x 128
+SRAMs with the interleaved packing above. Ports, tag, clock, credits, match
+merger, reset, scan and latencies are those of the sections above. Only the
+table formats, the pointer table's writes and the engine record differ, as
+given here. ``STATE_BITS`` is 11 in the derivative's package.
+
+Pointer table
+~~~~~~~~~~~~~
+
+State *s* is entry ``s[2:0]`` of word ``s[10:3]``. Entry *k* occupies bits
+``32k+31:32k`` of its 256-bit word, so entries 0 to 3 lie in the low half
+(bits 127:0) and entries 4 to 7 in the high half (bits 255:128).
+
+.. list-table:: Pointer entry
+   :header-rows: 1
+
+   * - Field
+     - 900 MHz and 1 GHz grades
+     - BENCH-DFA 2K
+   * - default state
+     - 9:0
+     - 10:0
+   * - default accept
+     - 10
+     - 11
+   * - row length *L*, 0 to 255 ranges
+     - 18:11
+     - 19:12
+   * - offset *o* of the row's first range in its start word, 0 to 5
+     - 21:19
+     - 22:20
+   * - start word *w*, 0 to 511; its bit 0 is the bank flag
+     - 30:22
+     - 31:23
+   * - reserved, written 0
+     - 31
+     - none
+
+Range words
+~~~~~~~~~~~
+
+Range words are stored and read as above: six 21-bit slots a word, bits
+127:126 reserved, word *w* in the even bank when ``w[0]`` is 0 and in the odd
+bank otherwise, at address ``w[8:1]``. An engine holds 3,072 ranges. Row
+semantics and passes are unchanged.
+
+.. list-table:: Range slot
+   :header-rows: 1
+
+   * - Field
+     - 900 MHz and 1 GHz grades
+     - BENCH-DFA 2K
+   * - upper bound
+     - 7:0
+     - 7:0
+   * - target state
+     - 17:8
+     - 18:8
+   * - accept
+     - 18
+     - 19
+   * - reserved, written 0
+     - 20:19
+     - 20
+
+Pointer table writes
+~~~~~~~~~~~~~~~~~~~~
+
+A pointer word takes two table writes, because a chunk carries 128 bits.
+Tag bit 28 selects the half: 0 for the low half, 1 for the high half. The
+SRAM has no write mask, so the engine writes the whole word at once. A low
+half is held in the engine's staging register and written nowhere. A high
+half is written, together with the staged low half, when the staged low half
+is for the same word address; the staging register is then empty again.
+
+.. list-table:: Table write tag
+   :header-rows: 1
+
+   * - Bits
+     - 900 MHz and 1 GHz grades
+     - BENCH-DFA 2K
+   * - 35:34
+     - table
+     - table
+   * - 28
+     - ignored
+     - half of a pointer word (0 low, 1 high); ignored for a range bank
+   * - 27:20
+     - word address
+     - word address
+
+- A low half replaces any low half already staged.
+- A high half whose word address differs from the staged low half's, or that
+  finds the staging register empty, is dropped with error code 4. The staged
+  low half, if any, is discarded.
+- Writes to the range banks, and any traffic of other engines, leave the
+  staging register as it is. The pair completes with the next high half.
+- A reset empties the staging register. A high half after a reset therefore
+  needs its low half again.
+- A lookup reads the old word until the bubble of the high half's write and
+  the new word after it (Order where requests meet). It never sees a word of
+  which only one half is new.
+
+Every table write, a low half included, takes an issue bubble as in Table
+writes. The high half writes the pointer table one cycle after issue.
+
+Engine record
+~~~~~~~~~~~~~
+
+The match record carries the 11-bit target state in bits 13:3. The error
+record is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Match record, 900 MHz and 1 GHz grades
+     - Match record, BENCH-DFA 2K
+     - Error record, every product
+   * - 55:54
+     - kind 01
+     - kind 01
+     - kind 10
+   * - 53:50
+     - context
+     - context
+     - context field of the dropped transfer
+   * - 49:34
+     - flow
+     - flow
+     - flow field of the dropped transfer
+   * - 33:14
+     - byte offset
+     - byte offset
+     - chunk offset x 16 + last-byte index
+   * - 13:4
+     - target state
+     - target state bits 10:1
+     - drop count
+   * - 3
+     - 0
+     - target state bit 0
+     - error code bit 3
+   * - 2:0
+     - 0
+     - 0
+     - error code bits 2:0
+
+Error code 4 is a pointer table high half that has no staged low half for
+its word. The cluster record widens the engine record as for the 900 MHz
+grade (Cluster record), with the sequence number in bits 61:59.
+
+Order where requests meet in BENCH-DFA 2K
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Lookup between the two halves of a pointer write
+     - Reads the old word, both halves.
+   * - Lookup issued after the high half's bubble
+     - Reads the new word, both halves.
+   * - Range bank write between the two halves
+     - Written as usual; the pair completes with the high half.
+   * - Another engine's table write between the two halves
+     - No effect on this engine's staged half.
+   * - Reset between the two halves
+     - The staged half is lost. The high half is dropped with error code 4.
+   * - Two low halves, then a high half
+     - The second low half is written with the high half, if the addresses
+       agree.
+   * - Table write while the engine's contexts scan
+     - Written in its bubble; lookups issued before it read the old word,
+       lookups after it the new word. Rule groups must still be loaded while
+       the engine's contexts hold no chunk, so that no flow sees two tables.
+
+Scan
+~~~~
+
+The staging register is a scan register like the others, so a scan test
+leaves it, like the tables, with no meaning. The tables, both halves of
+every pointer word included, must be loaded again after a reset that follows
+a scan test.
