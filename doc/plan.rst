@@ -1293,6 +1293,262 @@ wires between a station and its two engines are therefore short and alike,
 under 30 um, and take about 180 ps of a 555-ps budget at the slow corner
 (estimate). Flat timing across both levels confirms the top's side.
 
+BENCH-DFA 2K
+------------
+
+BENCH-DFA 2K holds rule groups of up to 2,048 states and must drop into the
+900 MHz cluster's place on the chip: the same cluster outline, pins by
+name, layer and place, layers, clock, port delays and latencies in cycles,
+and every limit of the 900 MHz grade. Its engine keeps the 900 MHz engine's
+85.32 x 153.63 um outline. Formats and the write scheme are given in
+doc/interface.rst (BENCH-DFA 2K). Power may reach 190 mW a cluster on the
+sign-off workload.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table:: SRAMs of one engine
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+     - Size (um)
+   * - ``u_ptr``
+     - ``fakeram7_256x256``
+     - 2,048 pointer entries, eight 32-bit entries a word, state *s* in entry
+       ``s[2:0]`` of word ``s[10:3]``
+     - 33.25 x 84.0
+   * - ``u_range_even``
+     - ``fakeram_256x128``
+     - 1,536 ranges, even words
+     - 16.72 x 84.0
+   * - ``u_range_odd``
+     - ``fakeram_256x128``
+     - 1,536 ranges, odd words
+     - 16.72 x 84.0
+
+An entry has exactly 32 bits of fields (11 default state, 1 accept, 8 length,
+3 offset, 9 start word), so the reserved bit of the 900 MHz entry goes. A
+range slot keeps 21 bits and six slots a word, since the 11-bit target takes
+one of the two reserved bits. The 512 range words still hold 3,072 ranges,
+1.5 a state on average, and a row's ranges may sit anywhere in them.
+
+Both the kit's 256 x 256 and 256 x 128 views have a 218 ps read, 50 ps setup
+and hold on every input and 1.345 pJ on every clock edge. The views are
+typical only, so every figure that rests on them is an estimate. The kit's
+behavioural model ORs a written word into the old one. Our testbench model of
+the 256 x 256 writes the word, as the locked model of the 256 x 128 does.
+
+Pointer writes
+~~~~~~~~~~~~~~
+
+A 256-bit pointer word comes as two chunks, the low half first. The engine
+pairs them at its input register, where ``low_staged`` and ``low_word`` record
+the last low half of a pointer write. A high half is accepted when
+``low_staged`` is set and ``low_word`` equals its address; otherwise it is
+dropped with error code 4 and takes no bubble. Every pointer write clears
+``low_staged`` but a low half, which sets it. Reset clears it.
+
+Every accepted table write takes an issue bubble, as in the 900 MHz grade.
+The write stage (``dfa_table_write``) loads its L0 registers at the bubble. A
+low half then loads the 128-bit staging register ``staged_low`` behind its
+own clock gate, and writes no SRAM. A high half writes ``{l0_data,
+staged_low}`` to ``u_ptr`` at L1, in the slot whose read the bubble left
+empty. The input register and the write stage see the same sequence of
+writes, one stage apart, and the stage between them drops none, so the
+staged half always belongs to the accepted high half. A lookup therefore sees
+either the old word or the new one, never half of each.
+
+``staged_low`` and the pairing registers are scan registers. A scan test
+leaves them with no meaning, and the reset that must follow it clears
+``low_staged``, so a stale half is never written.
+
+State loop
+~~~~~~~~~~
+
+The loop keeps the eight stages of the 900 MHz grade and the 1 GHz grade's
+bank enables. Only L1 and L2 change.
+
+.. list-table:: Changed stages (slow corner, estimate)
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Stage
+     - Work
+     - Path into the stage's register
+   * - L1 pointer read
+     - ``u_ptr`` samples ``s[10:3]``
+     - flop 95 ps, address mux and wire to the pin edge 90 ps, setup 55 ps
+   * - L2 entry
+     - entry ``s[2:0]`` of eight is selected and registered, with the two
+       bank needs of the pass
+     - SRAM read 240 ps, 8:1 select 80 ps, 9-bit add and two compares for
+       the needs 150 ps, setup 30 ps: about 500 ps of 1020 ps
+
+The eight-entry select is a 32-bit 8:1 multiplexer on ``l1_state[2:0]``, a
+flop that is known a full cycle before the SRAM data. It sits in the decode
+channel in front of the pointer's pin edge, so only the 32-bit entry and the
+two needs leave the channel. The state, the targets and the default are one
+bit wider at L0 to L7 and in each context (about 40 registers an engine).
+
+Cells
+~~~~~
+
+The trial synthesis of the engine (``make GRADE=2k engine-synth``, this
+plan's first netlist) gave 13,165 cells, 6,399 of them registers, and
+2,574 um2 of cells against 12,627 cells and 2,488 um2 for the 900 MHz
+engine. The new registers are the staging register (128), the pairing
+registers (9) and the wider state (about 40). We expect about 16,200 placed
+cells an engine with the 256 spares and hold cells, well under the locked
+40,000. The top is the 900 MHz grade's with release 1.4's sequence number,
+about 4,900 cells synthesized and 8,100 placed.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The three macros take 2 x 16.72 + 33.25 = 66.69 um of the core's 83.16 um
+width and 5,602 um2 of its 12,417 um2. With 2,574 um2 of cells, the starting
+utilization is 65.8% against the 900 MHz engine's 54.0%. The macros are 84 um
+tall in a 149.31 um core, so they must stand side by side, and only
+16.47 um are left for channels. Rotating a macro would put its M4 pins on a
+horizontal edge, off the M4 tracks, so every macro keeps R0 or MY.
+
+Each macro has its pins on one edge, and each pin edge must face a channel.
+Two channels are the least for three pin edges, and one channel can serve
+two facing pin edges. We keep the 900 MHz engine's order, which puts each
+SRAM's reads next to the logic that takes them:
+
+.. list-table:: Macro row, west to east (floorplan 1)
+   :header-rows: 1
+
+   * - Item
+     - um
+   * - ``u_range_even`` (MY, pins east) at the core's west edge
+     - 16.72
+   * - compare channel, rows between 1-um halos
+     - 8.21
+   * - ``u_range_odd`` (R0, pins west)
+     - 16.72
+   * - decode channel, rows between 1-um halos
+     - 8.26
+   * - ``u_ptr`` (R0, pins west) at the core's east edge
+     - 33.25
+   * - core width
+     - 83.16
+
+- The compare channel takes the 2 x 267 range-bank pins, the L4 word
+  registers, the twelve comparators and the range write data. The decode
+  channel takes the pointer's 523 pins, the 8:1 select, the staging register
+  and the L0 write data.
+- The pointer's pins lie at a 0.144-um pitch, every third M4 track. Each pin
+  leaves on M4 into the channel and rises to M5, which has 171 tracks at
+  0.048 um across the decode channel. Two thirds of the channel's M4 tracks
+  stay free for its cells.
+- The channels' rows are 6.2 um wide. The tap scheme must give every such
+  row its taps; the 900 MHz rule of 14 um of rows beside a macro is checked
+  again against the tap command's behaviour.
+- The macros block M1 to M4 only. M5 and M6 run over them, both for signals
+  and for the engine's straps, and M5 straps also run over each macro's M4
+  supply stripes as in the 900 MHz engine.
+- About 64 um of rows lie above the macros across the full width. The
+  context store, scheduler, port registers, match queue and the loop's L5 to
+  L7 fill them. The functional pins keep the 900 MHz engine's north-edge
+  scheme, so the port budgets hold in all eight places.
+
+We judge each floorplan at placement and global route, by the congestion map
+around the two pin edges and by the worst paths. If floorplan 1 misses, the
+next two to try are:
+
+- Floorplan 2: one compare channel of 15.12 um between the range banks, and
+  the pointer mirrored to face a 1.35-um routing gap at the core's east edge.
+  Its 523 nets then rise to M5 and M6 over the macro, and the 8:1 select
+  moves above the macros.
+- Floorplan 3: ``u_ptr`` at the core's west edge facing a decode channel of
+  cells, with the range banks back to back beyond it. Their pins then face
+  each other across no channel, so one bank faces the east edge instead.
+
+If three different floorplans of this outline miss routing or timing, we
+record the best and plan a taller engine at 54% starting utilization: the
+width of floorplan 1 with two 14-um channels, and a height from the measured
+cells. The cluster's outline and pins would then follow from it.
+
+Power
+~~~~~
+
+Sign-off counts 7.0 mW for each 256 x 256 and 3.5 mW for each 256 x 128,
+112 mW a cluster against 84 mW. The rest scales from release 2.1's split of
+the 900 MHz grade at 173.97 mW (run records Power breakdown 1 and Power modes
+2), with the 1 GHz grade's SRAM and context gates brought to 900 MHz.
+
+.. list-table:: Cluster power on the sign-off workload, mW at TT (estimate)
+   :header-rows: 1
+
+   * - Part
+     - 900 MHz grade
+     - BENCH-DFA 2K
+   * - SRAMs, analysis figure
+     - 84.00
+     - 112.00
+   * - SRAMs, macro view (gated as in the 1 GHz grade)
+     - 61.43
+     - 49.4
+   * - engine registers (8), with the context gates
+     - 12.80
+     - 10.6
+   * - engine clock trees and gates (8)
+     - 7.56
+     - 7.9
+   * - engine logic (8), the wider select and wires
+     - 3.78
+     - 4.4
+   * - top
+     - 4.32
+     - 4.3
+   * - cluster
+     - 173.97
+     - 188.6
+
+The macro view row is the 1 GHz grade's gated 6.716 mW an engine at 0.9 of
+its clock, plus about 0.13 mW an engine for the 256 pointer outputs' wider
+swing. That leaves about 1.4 mW, under 1%. If the layout misses, the next
+levers are the idle loop registers and the pointer read of passes after the
+first, which could reuse the entry; neither is planned.
+
+IR drop
+~~~~~~~
+
+The engine's share stays 1.0% and the top's 2.0%. The 900 MHz engine
+dropped 0.43% with 10.5 mW of SRAMs and about 3.0 mW of cells. With 14.0 mW of
+SRAMs, 7.0 mW of it in ``u_ptr`` at the east end, we expect about 0.6%. The
+top's drop scales with the cluster's current, from 1.38% to about 1.5%. The
+sum, about 2.1%, stays under 3%.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold plus 8 ps of uncertainty at the fast
+corner, and a flop next to the macro gives about 25 ps. The pointer adds 128
+write-data pins, driven by ``staged_low`` and ``l0_data`` from two gated
+clocks, so the hold repair adds about 150 cells to the 900 MHz engine's 528,
+inside the cell budget. The pointer's clock gate is fed one buffer above the
+macro's clock buffer as in the 1 GHz grade, so the macro's clock does not
+arrive earlier than the 900 MHz engine's. We check hold at the fast corner on
+every macro pin in the engine's sign-off run.
+
+Checks
+~~~~~~
+
+The derivative has its own model and testbench, written from the interface.
+Beyond the locked bench's tests they cover states above 1,023 as defaults,
+targets and in records (1,024 and 2,047 among them), each of the eight
+entries of a pointer word, rows of more than seven ranges, a pointer write's
+halves with a lookup, another engine's write, a range write and a reset
+between them, and table writes while other engines scan. The project's
+checks (scan shift through every chain, four-state reset, flat timing at
+three corners, clock, latencies, spares) run on the derivative as on the
+other products.
+
 Verification
 ------------
 
