@@ -9,7 +9,13 @@ must cover it. The plan of the release 1.4 change (plan, Engineering change:
 match sequence number) was reviewed the same way, against the requirements,
 the interface and that plan alone, working a reset in mid-traffic, a record
 held across the wrap from 7 to 0, the first record after reset and error
-records through it (DR17 to DR24).
+records through it (DR17 to DR24). The plan of BENCH-DFA 2K (plan,
+BENCH-DFA 2K) was reviewed against the requirements, the interface and that
+plan alone, working states 1,024 and 2,047 through every format, the last
+entry of a pointer word, a pointer write's halves with a lookup, another
+engine's write and a reset between them, a range write while the engine
+scans, scan shift through the staging register, hold at the 256 x 256's
+inputs, congestion at its pin edge and IR drop with 7.0 mW (DR38 to DR52).
 
 .. list-table::
    :header-rows: 1
@@ -493,3 +499,126 @@ sound in function.
        longer counts them among the registers that change in under 5% of
        the cycles.
      - plan (1 GHz grade power)
+   * - DR38
+     - The macros fill 45% of the fixed engine core, so the derivative's
+       starting utilization is 65.8% and the first grades' 54% can't be met
+       on this outline; the floorplan check would fail on 54%.
+     - high
+     - The plan gives 65.8% beside the 900 MHz engine's 54.0% and its basis.
+       The chip keeps the 900 MHz outline for the derivative, so the
+       floorplan check holds the derivative to the plan's figure.
+     - floorplan check of the placed 2K engine (utilization item)
+   * - DR39
+     - Floorplan 1's channel rows are 6.2 um wide, under the 14 um that the
+       first plan required beside a macro for taps.
+     - high
+     - The tap command uses the tap cell as its end cap, so each row piece
+       gets a tap at both ends. The 14 um was a margin of the first plan. The
+       taps stage fails on any row without a tap.
+     - taps stage row check and the tap count per channel row of the first
+       placed 2K engine
+   * - DR40
+     - The trial synthesis's 2,574 um2 of cells leaves 0.036 um2 for each
+       cell that is not a register if the registers are counted as scan
+       flops.
+     - medium
+     - The area is the synthesized netlist's before the scan swap, as the
+       floorplan stage counts it for every grade. The plan says so and gives
+       69.6% with scan flops.
+     - floorplan stage log of the 2K engine
+   * - DR41
+     - The interface said every table write takes a bubble, and the plan that
+       a high half dropped with code 4 takes none. A model from the interface
+       would skip an issue slot that the RTL uses.
+     - medium
+     - The interface says that writes dropped with code 3 or 4 take no
+       bubble.
+     - ``+test=pointer_halves`` and ``+test=errors`` of the 2K testbench,
+       cycle-exact against the model
+   * - DR42
+     - A full-slot chunk and an unpaired high half could raise two errors in
+       one cycle if code 4 were raised at another stage than code 2.
+     - medium
+     - Code 4 is raised with codes 1 to 3 at the engine's input register, one
+       transfer a cycle. The interface says an engine raises at most one
+       error a cycle.
+     - ``+test=pointer_halves`` of the 2K testbench, the queue's one-write
+       assertion
+   * - DR43
+     - A byte of two passes can read the old entry in pass 0 and the new one
+       in pass 1 when a pointer write falls between them. The order table
+       allowed two readings.
+     - medium
+     - The interface says that each pass reads the tables as they stand at
+       its own issue. Rule groups are still loaded while the engine's
+       contexts hold no chunk.
+     - ``+test=write_while_scan`` of the 2K testbench against the model
+   * - DR44
+     - The derivative's test list left out two low halves before a high half,
+       a high half for another word, a table 3 write between halves, the
+       code-4 record's fields, a high half right after reset and a reload
+       over older contents. A pointer gate opened by low halves would also
+       have fired the closed-clock assertion.
+     - medium
+     - The cases are in the plan's check list and the 2K testbench. The
+       pointer gate opens for lookups and accepted high halves only, so a low
+       half writes nothing.
+     - ``+test=pointer_halves`` and ``+test=tables`` of the 2K testbench, the
+       pointer gate's assertion
+   * - DR45
+     - The interface named only range writes and other engines as leaving the
+       staging register alone. Table 3 writes and data chunks were unstated.
+     - low
+     - The interface says every transfer other than a pointer table write
+       leaves it as it is.
+     - ``+test=pointer_halves`` of the 2K testbench
+   * - DR46
+     - The engine port table does not say where the half bit arrives.
+     - low
+     - The derivative's section says tag bit 28 reaches the engine as
+       ``chunk_flow[8]``.
+     - doc/interface.rst (BENCH-DFA 2K)
+   * - DR47
+     - The power table scaled the SRAM view's leakage with the clock and left
+       out the wider state's free-running registers, about 0.7 mW in all. The
+       900 MHz column's sum and release were misnamed.
+     - low
+     - The table is corrected to 189.3 mW, 0.7 mW under the goal, and the
+       first routed cluster's sign-off figure decides.
+     - sign-off ``power_mw`` of ``cluster_2k``
+   * - DR48
+     - The IR estimate started from 0.43% while the 1 GHz engine measured
+       0.59%, and the top's share did not scale with the engines' load.
+     - low
+     - The plan gives 0.72% for the engine and 1.71% for the top, 2.4% in
+       all.
+     - sign-off IR drop of ``engine_2k`` and ``cluster_2k``
+   * - DR49
+     - The plan said the macro clock arrives no earlier than before, while
+       hold at the macro's inputs needs it no later.
+     - low
+     - Corrected to no later.
+     - fast-corner hold on every ``u_ptr`` pin in the ``engine_2k`` sign-off
+       run
+   * - DR50
+     - Channel widths of 8.21 and 8.26 um are not whole sites, and floorplan
+       3 gave one bank no channel.
+     - low
+     - The widths are 152 sites (8.208 um) and 8.262 um. Floorplan 3 mirrors
+       the odd bank to a routing gap at the east edge.
+     - macros stage log of the 2K engine
+   * - DR51
+     - A reader of the 900 MHz record takes bits 13:4 and gets half of every
+       2K state.
+     - low
+     - The field stays 13:3, whole. The interface says that the aggregator
+       must be set for the derivative's format.
+     - doc/interface.rst (BENCH-DFA 2K, Engine record)
+   * - DR52
+     - The kit's model of the 256 x 256 ORs a write into the old word, so a
+       reloaded entry would read back the OR of both.
+     - low
+     - The testbench's model writes the word, and netlist runs and sign-off's
+       runs use it. The plan names it, and the testbench reloads a word over
+       older contents.
+     - ``+test=tables`` of the 2K testbench on the RTL and the netlists

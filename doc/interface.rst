@@ -544,7 +544,8 @@ engine runs one compiled DFA of up to 2,048 states. Its pointer table is one
 SRAMs with the interleaved packing above. Ports, tag, clock, credits, match
 merger, reset, scan and latencies are those of the sections above. Only the
 table formats, the pointer table's writes and the engine record differ, as
-given here. ``STATE_BITS`` is 11 in the derivative's package.
+given here. ``STATE_BITS`` is 11 in the derivative's package, and tag bit 28
+reaches the engine as ``chunk_flow[8]``.
 
 Pointer table
 ~~~~~~~~~~~~~
@@ -635,16 +636,18 @@ is for the same word address; the staging register is then empty again.
 - A high half whose word address differs from the staged low half's, or that
   finds the staging register empty, is dropped with error code 4. The staged
   low half, if any, is discarded.
-- Writes to the range banks, and any traffic of other engines, leave the
-  staging register as it is. The pair completes with the next high half.
+- Every transfer other than a pointer table write (range bank writes, table
+  3 writes, data chunks) and all traffic of other engines leave the staging
+  register as it is. The pair completes with the next high half.
 - A reset empties the staging register. A high half after a reset therefore
   needs its low half again.
 - A lookup reads the old word until the bubble of the high half's write and
   the new word after it (Order where requests meet). It never sees a word of
   which only one half is new.
 
-Every table write, a low half included, takes an issue bubble as in Table
-writes. The high half writes the pointer table one cycle after issue.
+Every table write that is not dropped takes an issue bubble as in Table
+writes, a low half included. A write dropped with error code 3 or 4 takes
+none. The high half writes the pointer table one cycle after issue.
 
 Engine record
 ~~~~~~~~~~~~~
@@ -689,8 +692,14 @@ record is unchanged.
      - error code bits 2:0
 
 Error code 4 is a pointer table high half that has no staged low half for
-its word. The cluster record widens the engine record as for the 900 MHz
-grade (Cluster record), with the sequence number in bits 61:59.
+its word. It is raised at the same place as codes 1 to 3, and an engine takes
+one transfer a cycle, so it raises at most one error a cycle. The cluster
+record widens the engine record as for the 900 MHz grade (Cluster record),
+with the sequence number in bits 61:59.
+
+The target state moves down one bit, so bits 13:4 no longer hold a state's
+low ten bits. An aggregator must be set for the derivative's format. A
+reader of the 900 MHz format would take half of every state.
 
 Order where requests meet in BENCH-DFA 2K
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,6 +727,11 @@ Order where requests meet in BENCH-DFA 2K
      - Written in its bubble; lookups issued before it read the old word,
        lookups after it the new word. Rule groups must still be loaded while
        the engine's contexts hold no chunk, so that no flow sees two tables.
+   * - Byte whose passes straddle a table write
+     - Each pass reads the tables as they stand at its own issue, so the
+       byte's transition can combine the old and the new table.
+   * - Table 3 write or data chunk between the two halves
+     - No effect on the staged half.
 
 Scan
 ~~~~

@@ -1409,7 +1409,13 @@ Engine floorplan
 
 The three macros take 2 x 16.72 + 33.25 = 66.69 um of the core's 83.16 um
 width and 5,602 um2 of its 12,417 um2. With 2,574 um2 of cells, the starting
-utilization is 65.8% against the 900 MHz engine's 54.0%. The macros are 84 um
+utilization is 65.8% against the 900 MHz engine's 54.0%, both counted as the
+floorplan stage counts them, on the synthesized netlist before the scan
+flops are swapped in (about 470 um2 more, which would give 69.6%). The
+macros alone fill 45% of the core, so the 54% of the first grades can't be
+had on this outline. The chip keeps the 900 MHz engine's outline for the
+derivative, so we give its starting utilization beside the 900 MHz figure,
+and the floorplan check holds it to this plan's figure instead of 54%. The macros are 84 um
 tall in a 149.31 um core, so they must stand side by side, and only
 16.47 um are left for channels. Rotating a macro would put its M4 pins on a
 horizontal edge, off the M4 tracks, so every macro keeps R0 or MY.
@@ -1427,11 +1433,11 @@ SRAM's reads next to the logic that takes them:
    * - ``u_range_even`` (MY, pins east) at the core's west edge
      - 16.72
    * - compare channel, rows between 1-um halos
-     - 8.21
+     - 8.208
    * - ``u_range_odd`` (R0, pins west)
      - 16.72
    * - decode channel, rows between 1-um halos
-     - 8.26
+     - 8.262
    * - ``u_ptr`` (R0, pins west) at the core's east edge
      - 33.25
    * - core width
@@ -1445,9 +1451,16 @@ SRAM's reads next to the logic that takes them:
   leaves on M4 into the channel and rises to M5, which has 171 tracks at
   0.048 um across the decode channel. Two thirds of the channel's M4 tracks
   stay free for its cells.
-- The channels' rows are 6.2 um wide. The tap scheme must give every such
-  row its taps; the 900 MHz rule of 14 um of rows beside a macro is checked
-  again against the tap command's behaviour.
+- The channels' rows are 6.2 um wide. The tap command uses the tap cell as
+  its end cap, so each row piece beside a macro gets a tap at both ends,
+  and a 6.2-um piece lies well inside the kit's tap distance. The 900 MHz
+  plan's 14 um of rows was a margin of that plan, not a limit of the
+  command. The taps stage's row check (every row holds a tap) and the count
+  of taps in each channel row on the first placed engine confirm it.
+- Channel widths are whole sites (0.054 um): 152 sites (8.208 um) for the
+  compare channel and the remaining 8.262 um for the decode channel. The core
+  margins (20 sites each side, 8 rows at the south and north) are the 900 MHz
+  engine's.
 - The macros block M1 to M4 only. M5 and M6 run over them, both for signals
   and for the engine's straps, and M5 straps also run over each macro's M4
   supply stripes as in the 900 MHz engine.
@@ -1460,13 +1473,14 @@ We judge each floorplan at placement and global route, by the congestion map
 around the two pin edges and by the worst paths. If floorplan 1 misses, the
 next two to try are:
 
-- Floorplan 2: one compare channel of 15.12 um between the range banks, and
-  the pointer mirrored to face a 1.35-um routing gap at the core's east edge.
+- Floorplan 2: one compare channel of 15.12 um between the range banks
+  (13.12 um of rows between 1-um halos), and the pointer mirrored to face a
+  1.35-um routing gap at the core's east edge.
   Its 523 nets then rise to M5 and M6 over the macro, and the 8:1 select
   moves above the macros.
-- Floorplan 3: ``u_ptr`` at the core's west edge facing a decode channel of
-  cells, with the range banks back to back beyond it. Their pins then face
-  each other across no channel, so one bank faces the east edge instead.
+- Floorplan 3: ``u_ptr`` at the core's west edge, mirrored to face a decode
+  channel of cells, then the even bank facing the same channel, and the odd
+  bank mirrored to face a 1.35-um routing gap at the core's east edge.
 
 If three different floorplans of this outline miss routing or timing, we
 record the best and plan a taller engine at 54% starting utilization: the
@@ -1477,9 +1491,11 @@ Power
 ~~~~~
 
 Sign-off counts 7.0 mW for each 256 x 256 and 3.5 mW for each 256 x 128,
-112 mW a cluster against 84 mW. The rest scales from release 2.1's split of
-the 900 MHz grade at 173.97 mW (run records Power breakdown 1 and Power modes
-2), with the 1 GHz grade's SRAM and context gates brought to 900 MHz.
+112 mW a cluster against 84 mW. The rest scales from the split of release
+2.0's 900 MHz grade at 173.97 mW (run record Power breakdown 1) and of the
+1 GHz grade's gated engine (run record Power modes 2), brought to 900 MHz.
+The 900 MHz column is the project's script and does not add up to
+sign-off's figure exactly.
 
 .. list-table:: Cluster power on the sign-off workload, mW at TT (estimate)
    :header-rows: 1
@@ -1490,12 +1506,12 @@ the 900 MHz grade at 173.97 mW (run records Power breakdown 1 and Power modes
    * - SRAMs, analysis figure
      - 84.00
      - 112.00
-   * - SRAMs, macro view (gated as in the 1 GHz grade)
+   * - SRAMs, macro view (2K gated as in the 1 GHz grade)
      - 61.43
-     - 49.4
+     - 49.7
    * - engine registers (8), with the context gates
      - 12.80
-     - 10.6
+     - 11.0
    * - engine clock trees and gates (8)
      - 7.56
      - 7.9
@@ -1506,23 +1522,27 @@ the 900 MHz grade at 173.97 mW (run records Power breakdown 1 and Power modes
      - 4.32
      - 4.3
    * - cluster
-     - 173.97
-     - 188.6
+     - 173.90
+     - 189.3
 
-The macro view row is the 1 GHz grade's gated 6.716 mW an engine at 0.9 of
-its clock, plus about 0.13 mW an engine for the 256 pointer outputs' wider
-swing. That leaves about 1.4 mW, under 1%. If the layout misses, the next
-levers are the idle loop registers and the pointer read of passes after the
-first, which could reuse the entry; neither is planned.
+The macro view row is the 1 GHz grade's gated 6.716 mW an engine, of which
+0.387 mW is leakage and the rest scales to 0.9 of its clock, plus about
+0.13 mW an engine for the 256 pointer outputs' wider swing. The register row
+adds about 0.4 mW for the wider state and the pairing registers, which run
+on the free clock. That leaves about 0.7 mW, under 0.5%, so the figure of the
+first routed cluster decides. The workload keeps every loop stage full, so
+gating the loop's stages would save nothing there. If the layout misses, the
+levers left are the repair's cell choice (LVT cells and hold cells) and the
+pointer read of passes after the first; neither is planned.
 
 IR drop
 ~~~~~~~
 
-The engine's share stays 1.0% and the top's 2.0%. The 900 MHz engine
-dropped 0.43% with 10.5 mW of SRAMs and about 3.0 mW of cells. With 14.0 mW of
-SRAMs, 7.0 mW of it in ``u_ptr`` at the east end, we expect about 0.6%. The
-top's drop scales with the cluster's current, from 1.38% to about 1.5%. The
-sum, about 2.1%, stays under 3%.
+The engine's share stays 1.0% and the top's 2.0%. The 1 GHz engine dropped
+0.59% with 10.5 mW of SRAMs and its cells. With 14.0 mW of SRAMs, 7.0 mW of
+it in ``u_ptr`` at the east end, we expect about 0.72%. The top's drop scales
+with the engines' load, from 1.38% to about 1.71%. The sum, about 2.4%,
+stays under 3%.
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1532,8 +1552,8 @@ corner, and a flop next to the macro gives about 25 ps. The pointer adds 128
 write-data pins, driven by ``staged_low`` and ``l0_data`` from two gated
 clocks, so the hold repair adds about 150 cells to the 900 MHz engine's 528,
 inside the cell budget. The pointer's clock gate is fed one buffer above the
-macro's clock buffer as in the 1 GHz grade, so the macro's clock does not
-arrive earlier than the 900 MHz engine's. We check hold at the fast corner on
+macro's clock buffer as in the 1 GHz grade, so the macro's clock arrives no
+later than the 900 MHz engine's. We check hold at the fast corner on
 every macro pin in the engine's sign-off run.
 
 Checks
@@ -1543,8 +1563,13 @@ The derivative has its own model and testbench, written from the interface.
 Beyond the locked bench's tests they cover states above 1,023 as defaults,
 targets and in records (1,024 and 2,047 among them), each of the eight
 entries of a pointer word, rows of more than seven ranges, a pointer write's
-halves with a lookup, another engine's write, a range write and a reset
-between them, and table writes while other engines scan. The project's
+halves with a lookup, another engine's write, a range write, a table 3
+write and a reset between them, two low halves before a high half, a high
+half for another word, a high half in the first cycle after reset, the
+code-4 record's fields, a word reloaded over older contents, and table
+writes while other engines scan. Netlist runs take the testbench's model of
+the 256 x 256, which writes the word instead of ORing it in as the kit's
+model does. The project's
 checks (scan shift through every chain, four-state reset, flat timing at
 three corners, clock, latencies, spares) run on the derivative as on the
 other products.
