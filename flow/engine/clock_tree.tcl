@@ -5,7 +5,10 @@ file mkdir $reports
 
 # TREE SETTINGS
 set clock_wire_layer M5
-set clock_held_masters {fakeram_256x128}
+set clock_held_masters [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
 set clock_held_pin clk
 # The SRAMs need 50 ps of hold at every input, and their paths keep over 200 ps of
 # setup to spare, so they are clocked three buffers above their leaf, ahead of the
