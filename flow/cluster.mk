@@ -6,7 +6,7 @@ CLUSTER_UNITS := clock_gate dfa_cluster dfa_column_tap dfa_credit_collector dfa_
   dfa_ingress dfa_match_station dfa_pass_station dfa_reset_stage
 CLUSTER_RTL := $(call grade_rtl,rtl/dfa_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(CLUSTER_UNITS))))
 CLUSTER_FUNC_SDC := sdc/cluster$(GRADE_LEVEL)_func.sdc
-CLUSTER_SCAN_SDC := sdc/cluster_scan_shift.sdc
+CLUSTER_SCAN_SDC := $(call level_sdc,cluster,scan_shift)
 
 # Floorplan figures in um; the spine height is checked against the global route's wires per cut.
 CLUSTER_EDGE_MARGIN ?= 4

@@ -47,10 +47,18 @@ $(ENGINE_DIR)/$(1).odb: $(2) $$(call stamp,flow/engine/$(3).tcl $(4)) $$(ENGINE_
 	  || { tail -20 $(ENGINE_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
 endef
 
-# The 1 GHz grade keeps the 900 MHz grade's outline; the 900 MHz grade sizes it from its cells.
+# The later grades keep the 900 MHz grade's outline; the 900 MHz grade sizes it from its cells.
+# In the 2K derivative the wider pointer table leaves 16.47 um of that width to the channels:
+# 152 sites to the compare channel and the rest to the decode channel, each over the smaller
+# minimum that its taps allow.
 ENGINE_DIE_HEIGHT := $(if $(GRADE_LEVEL),153.63)
-$(eval $(call engine_stage,1_floorplan,$(ENGINE_SYNTH_DIR)/netlist.v,floorplan,,DIE_HEIGHT=$(ENGINE_DIE_HEIGHT)))
-$(eval $(call engine_stage,2_macros,$(ENGINE_DIR)/1_floorplan.odb,macros))
+ENGINE_DIE_WIDTH := $(if $(GRADE_LEVEL),85.32)
+ENGINE_COMPARE_CHANNEL := $(if $(filter 2k,$(GRADE)),8.208)
+ENGINE_MIN_CHANNEL := $(if $(filter 2k,$(GRADE)),4.0)
+$(eval $(call engine_stage,1_floorplan,$(ENGINE_SYNTH_DIR)/netlist.v,floorplan,,\
+  DIE_HEIGHT=$(ENGINE_DIE_HEIGHT) DIE_WIDTH=$(ENGINE_DIE_WIDTH)))
+$(eval $(call engine_stage,2_macros,$(ENGINE_DIR)/1_floorplan.odb,macros,,\
+  COMPARE_CHANNEL=$(ENGINE_COMPARE_CHANNEL) MIN_CHANNEL=$(ENGINE_MIN_CHANNEL)))
 $(eval $(call engine_stage,3_pins,$(ENGINE_DIR)/2_macros.odb,pins))
 $(eval $(call engine_stage,4_taps,$(ENGINE_DIR)/3_pins.odb,taps))
 $(eval $(call engine_stage,5_grid,$(ENGINE_DIR)/4_taps.odb,grid,flow/common/check_supplies.tcl))
@@ -60,21 +68,20 @@ $(eval $(call engine_stage,8_stitch,$(ENGINE_DIR)/7_global.odb,scan_stitch,flow/
 $(eval $(call engine_stage,9_place,$(ENGINE_DIR)/8_stitch.odb,place,flow/common/check_supplies.tcl))
 
 # CORNERS
-# From the clock tree on, repair sees the slow and the fast corner at once. The SRAM
-# has only its typical view, which serves at every corner. The timer refuses a
-# library name twice in one session, so the fast corner reads a renamed copy of it.
-SRAM_LIB := $(KIT_LIB)/fakeram_256x128.lib
-SRAM_FAST_LIB := $(ENGINE_DIR)/corners/fakeram_256x128_fast.lib
-FAST_LIBS := $(subst $(SRAM_LIB),$(SRAM_FAST_LIB),$(subst _SS_,_FF_,$(SLOW_LIBS)))
+# From the clock tree on, repair sees the slow and the fast corner at once. The SRAMs
+# have only their typical views, which serve at every corner. The timer refuses a
+# library name twice in one session, so the fast corner reads renamed copies of them.
+SRAM_FAST_LIB := $(foreach sram,$(GRADE_SRAMS),$(ENGINE_DIR)/corners/$(sram)_fast.lib)
+FAST_LIBS := $(subst _SS_,_FF_,$(call kit_libs,RVT LVT)) $(SRAM_FAST_LIB)
 TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 $(foreach lib,$(filter-out $(SRAM_FAST_LIB),$(FAST_LIBS)) $(TYPICAL_LIBS),\
   $(if $(wildcard $(lib)),,$(error no Liberty file $(lib))))
 ENGINE_CORNERS := CORNERS="slow fast" LIBERTY_SLOW="$(SLOW_LIBS)" LIBERTY_FAST="$(FAST_LIBS)"
 
-$(SRAM_FAST_LIB): $(SRAM_LIB)
+$(SRAM_FAST_LIB): $(ENGINE_DIR)/corners/%_fast.lib: $(KIT_LIB)/%.lib
 	@mkdir -p $(@D)
 	sed -E 's/^(\s*library\s*\(\s*)([A-Za-z0-9_]+)/\1\2_fast/' $< > $@
-	grep -q 'library *( *fakeram_256x128_fast' $@
+	grep -q 'library *( *$*_fast' $@
 
 $(eval $(call engine_stage,10_tree,$(ENGINE_DIR)/9_place.odb $(SRAM_FAST_LIB),clock_tree,\
   flow/common/clock_tree.tcl,$(ENGINE_CORNERS)))
@@ -182,7 +189,7 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(call stamp,flow/common/gds.py
 # FINAL REPORTS
 # Routed timing of each mode at the slow and fast corners.
 ENGINE_SDC_func = $(ENGINE_FUNC_SDC)
-ENGINE_SDC_scan_shift = sdc/engine_scan_shift.sdc
+ENGINE_SDC_scan_shift = $(call level_sdc,engine,scan_shift)
 
 $(ENGINE_DIR)/reports/final_%.log: $(ENGINE_DIR)/final.odb $(SRAM_FAST_LIB) \
     $(call stamp,flow/engine/final_report.tcl $(ENGINE_SDC_func) $(ENGINE_SDC_scan_shift))

@@ -29,8 +29,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # The SRAMs sit inside the engines, so the top's constraints do not derate them. They
 # get the engine's 10% here, because they have only a typical view.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 set period [get_property [get_clocks clk] period]
 

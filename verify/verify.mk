@@ -63,10 +63,11 @@ VERIFY_NETLISTS_eco = $(VERIFY_NETLIST_engine) $(VERIFY_NETLIST_eco)
 
 # CELL MODELS
 # The scan shift runs on functional models built from the kit's Liberty files, the reset on
-# the kit's behavioural models. The clock gate and the SRAM, whose Liberty gives no
-# function, take the testbench's own models in both.
-VERIFY_MODELS := $(VERIFY)/models/cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
-VERIFY_KIT_MODELS := $(VERIFY)/models/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+# the kit's behavioural models. The clock gate and the SRAMs, whose Liberty gives no
+# function, take the testbenches' own models in both.
+VERIFY_SRAM_MODELS := tb/models/fakeram_256x128.v $(if $(filter 2k,$(GRADE)),tb_2k/models/fakeram7_256x256.v)
+VERIFY_MODELS := $(VERIFY)/models/cells.v tb/models/ICGx1_ASAP7_75t_R.v $(VERIFY_SRAM_MODELS)
+VERIFY_KIT_MODELS := $(VERIFY)/models/kit_cells.v tb/models/ICGx1_ASAP7_75t_R.v $(VERIFY_SRAM_MODELS)
 
 $(VERIFY)/models/kit_cells.v: $(call stamp,verify/kit_models.py)
 	@mkdir -p $(@D)
@@ -132,9 +133,10 @@ $(foreach level,engine cluster eco,$(eval $(call verify_reset,$(level))))
 # FLAT TIMING
 # Both levels' netlists and parasitics in one session, the engines' by instance path,
 # for each mode at every corner, one corner a session.
-VERIFY_LIBS_slow = $(call kit_libs,RVT LVT SLVT) $(KIT_LIB)/fakeram_256x128.lib
-VERIFY_LIBS_typical = $(subst _SS_,_TT_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
-VERIFY_LIBS_fast = $(subst _SS_,_FF_,$(call kit_libs,RVT LVT SLVT)) $(KIT_LIB)/fakeram_256x128.lib
+VERIFY_SRAM_LIBS := $(foreach sram,$(GRADE_SRAMS),$(KIT_LIB)/$(sram).lib)
+VERIFY_LIBS_slow = $(call kit_libs,RVT LVT SLVT) $(VERIFY_SRAM_LIBS)
+VERIFY_LIBS_typical = $(subst _SS_,_TT_,$(call kit_libs,RVT LVT SLVT)) $(VERIFY_SRAM_LIBS)
+VERIFY_LIBS_fast = $(subst _SS_,_FF_,$(call kit_libs,RVT LVT SLVT)) $(VERIFY_SRAM_LIBS)
 
 VERIFY_SDC_func := $(call level_sdc,cluster,func)
 VERIFY_SDC_scan_shift := $(call level_sdc,cluster,scan_shift)

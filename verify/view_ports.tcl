@@ -51,8 +51,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAMs have only a typical view, so the engine's constraints give them 10%.
 if {$::env(SESSION) eq "level"} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 }
 set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set data_inputs [lsearch -all -inline -not -exact $data_inputs [get_ports scan_en]]
