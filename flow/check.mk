@@ -36,6 +36,7 @@ check-cluster: cluster-place floorplan-cluster
 floorplan-engine: $(BUILD)/engine/9_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(CHECK_LEFS)" CHECK_LEVEL=engine \
 	  CHECK_DEF=$(ENGINE_DIR)/9_place.def CHECK_START_DEF=$(ENGINE_DIR)/1_floorplan.def \
+	  CHECK_UTILIZATION=$(ENGINE_START_UTILIZATION) CHECK_MIN_CHANNEL=$(ENGINE_MIN_CHANNEL) \
 	  $(PNR_CMD) flow/check_floorplan.tcl > $(ENGINE_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|CHAIN|Error)' $(ENGINE_DIR)/logs/check_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL|SPARE|UTILIZATION|floorplan)' $(ENGINE_DIR)/logs/check_floorplan.log

@@ -45,8 +45,15 @@ foreach {- master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $section] {
   set used [expr {$used + double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
 }
 set start_util [expr {100.0 * $used / $core_area}]
+# A grade on the 900 MHz outline with larger SRAMs is held to its own plan's figure
+# (CHECK_UTILIZATION, in percent).
+set planned_util 54.0
+if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+  set planned_util $::env(CHECK_UTILIZATION)
+}
 if {$level eq "engine"} {
-  target start_utilization [expr {abs($start_util - 54.0) <= 1.0}] [format "%.2f%% (54 +/- 1)" $start_util]
+  target start_utilization [expr {abs($start_util - $planned_util) <= 1.0}] \
+    [format "%.2f%% (%g +/- 1)" $start_util $planned_util]
 }
 
 # PLACED DESIGN
@@ -279,14 +286,20 @@ if {$level eq "engine"} {
     set box [$inst getBBox]
     list [$box xMin] [$box xMax]
   }]
-  # A negative gap is an overlap of two SRAMs and fails with the narrow channels.
+  # A negative gap is an overlap of two SRAMs and fails with the narrow channels. A grade
+  # with narrower channels gives its least channel (CHECK_MIN_CHANNEL, in um).
+  set min_channel 14.0
+  if {[info exists ::env(CHECK_MIN_CHANNEL)] && $::env(CHECK_MIN_CHANNEL) ne ""} {
+    set min_channel $::env(CHECK_MIN_CHANNEL)
+  }
   set bad {}
   foreach gap [gaps_along_x $boxes] {
-    if {abs($gap) > 0.001 && $gap < 14.0} {
+    if {abs($gap) > 0.001 && $gap < $min_channel} {
       lappend bad $gap
     }
   }
-  target keepouts [expr {![llength $bad]}] "channels beside macros [join [lmap gap [gaps_along_x $boxes] {format %.2f $gap}] { }] um (each 0 or at least 14)"
+  target keepouts [expr {![llength $bad]}] \
+    "channels beside macros [join [lmap gap [gaps_along_x $boxes] {format %.2f $gap}] { }] um (each 0 or at least [format %g $min_channel])"
 } else {
   set engines [lsort -dictionary [lmap inst $macros {
     if {[[$inst getMaster] getName] ne "dfa_engine"} continue

@@ -55,6 +55,9 @@ ENGINE_DIE_HEIGHT := $(if $(GRADE_LEVEL),153.63)
 ENGINE_DIE_WIDTH := $(if $(GRADE_LEVEL),85.32)
 ENGINE_COMPARE_CHANNEL := $(if $(filter 2k,$(GRADE)),8.208)
 ENGINE_MIN_CHANNEL := $(if $(filter 2k,$(GRADE)),4.0)
+# The derivative's starting utilization follows from its outline and cells, so the floorplan
+# check holds it to the plan's figure.
+ENGINE_START_UTILIZATION := $(if $(filter 2k,$(GRADE)),65.8)
 $(eval $(call engine_stage,1_floorplan,$(ENGINE_SYNTH_DIR)/netlist.v,floorplan,,\
   DIE_HEIGHT=$(ENGINE_DIE_HEIGHT) DIE_WIDTH=$(ENGINE_DIE_WIDTH)))
 $(eval $(call engine_stage,2_macros,$(ENGINE_DIR)/1_floorplan.odb,macros,,\
