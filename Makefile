@@ -30,6 +30,8 @@ else
 $(error GRADE is 900m, 1g or 2k, not $(GRADE))
 endif
 GRADE_SRAMS := fakeram_256x128 $(if $(filter 2k,$(GRADE)),fakeram7_256x256)
+# The kit's SRAMs have no layout, so the GDS steps leave them as black boxes by this pattern.
+GRADE_SRAM_BLACK_BOXES := fakeram_.*$(if $(filter 2k,$(GRADE)),|fakeram7_.*)
 
 # level_sdc: level, mode. The functional constraints are the grade's own. Scan shift runs
 # at 100 MHz in every grade and shares the 900 MHz grade's constraints, but for the levels

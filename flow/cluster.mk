@@ -157,7 +157,7 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.odb $(call stamp,flow/cluster/gds
 	klayout -zz -r flow/cluster/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(CLUSTER_ENGINE_LEF)" \
 	  -rd def_file=$(CLUSTER_DIR)/final.def -rd top=dfa_cluster -rd cell_gds="$(CLUSTER_KIT_GDS)" \
-	  -rd block_gds=$(CLUSTER_ENGINE_GDS) -rd allow_empty='fakeram_.*' -rd out=$@ \
+	  -rd block_gds=$(CLUSTER_ENGINE_GDS) -rd allow_empty='$(GRADE_SRAM_BLACK_BOXES)' -rd out=$@ \
 	  > $(CLUSTER_DIR)/logs/gds.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 # FINAL REPORTS

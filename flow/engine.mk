@@ -186,7 +186,7 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb $(call stamp,flow/common/gds.py
 	$(STREAM_CMD) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	  -rd def_file=$(ENGINE_DIR)/final.def -rd top=dfa_engine -rd cell_gds="$(KIT_GDS)" \
-	  -rd allow_empty='fakeram_.*' -rd out=$@ > $(ENGINE_DIR)/logs/gds.log 2>&1 \
+	  -rd allow_empty='$(GRADE_SRAM_BLACK_BOXES)' -rd out=$@ > $(ENGINE_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ENGINE_DIR)/logs/gds.log; rm -f $@; exit 1; }
 
 # FINAL REPORTS
