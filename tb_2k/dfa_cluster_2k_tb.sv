@@ -777,6 +777,10 @@ module dfa_cluster_2k_tb;
     if (error_records + drop_count_total != errors_sent)
       fail($sformatf("error records %0d plus drop counts %0d differ from the %0d errors sent",
                      error_records, drop_count_total, errors_sent));
+    $display("test %s ends at edge %0d, %0d errors so far", test_names[running_test], edge_count, failures);
+  endtask
+
+  task automatic close_run();
     $display("FIGURE cycles %0d", edge_count);
     $display("SUMMARY chunks %0d, credits %0d, matches %0d, table writes %0d, errors sent %0d (codes 1 to 4: %0d %0d %0d %0d), error records %0d, drop counts %0d",
              chunks_sent, credits_received, matches_received, table_writes_sent, errors_sent, errors_by_code[1],
@@ -1830,8 +1834,8 @@ module dfa_cluster_2k_tb;
       $display("write while scan: %0d writes to the unused words of engine %0d (extension state %0d), %0d of them while it held chunks",
                writes, e, extension_state[e], busy_writes - busy_before);
       if (idle_writes != idle_before || busy_writes - busy_before != writes)
-        fail($sformatf("engine %0d was idle at %0d of the %0d writes to its unused words", e,
-                       idle_writes - idle_before, writes));
+        fail($sformatf("engine %0d held no chunk at %0d of the %0d writes to its unused words", e,
+                       writes - (busy_writes - busy_before), writes));
     end
     traffic_engine_mask = 255;
 
@@ -2055,6 +2059,7 @@ module dfa_cluster_2k_tb;
     lane_percent = 10;
     hold_edges = 6;
     ready_mode = 3;
+    errors_before = error_records;
 
     // error records alone across the first wrap
     for (int n = 0; n < 12; n++)
@@ -2063,10 +2068,10 @@ module dfa_cluster_2k_tb;
     for (int waited = 0; waited < 200 && records_since_reset < 12; waited++)
       @(posedge clk);
     cycles(20);
-    $display("sequence: %0d error records, %0d holds under record 7", error_records, wrap_holds);
-    if (records_since_reset != 12 || error_records != 12 || wrap_holds != 1)
+    $display("sequence: %0d error records, %0d holds under record 7", error_records - errors_before, wrap_holds);
+    if (records_since_reset != 12 || error_records - errors_before != 12 || wrap_holds != 1)
       fail($sformatf("12 bad transfers gave %0d records, %0d of them errors, and %0d holds under record 7",
-                     records_since_reset, error_records, wrap_holds));
+                     records_since_reset, error_records - errors_before, wrap_holds));
 
     // match and error records, with every record 7 held
     holds_before = wrap_holds;
@@ -2415,11 +2420,46 @@ module dfa_cluster_2k_tb;
   endtask
 
   // MAIN
-  bit started = 1'b0;
+  // A run takes one test or a comma-separated list of them, with a reset
+  // between two tests.
+  string test_names [14] = '{"workload", "random", "tables", "backpressure", "errors", "reset", "sequence",
+                             "latency", "accept_all", "long_rows", "credit_order", "high_states",
+                             "pointer_halves", "write_while_scan"};
+  int    running_test = -1;
+
+  function automatic void test_defaults();
+    ready_mode = 0;
+    ready_percent = 50;
+    hold_edges = 6;
+    held_edges = 0;
+    wrap_holds = 0;
+    lane_percent = 0;
+    logging = 1'b0;
+    order_column = -1;
+    traffic_engine_mask = 8'hFF;
+    traffic_first_percent = 20;
+    traffic_full_percent = 50;
+    traffic_bad_percent = 0;
+    traffic_foreign_percent = 0;
+    traffic_idle_percent = 10;
+    for (int e = 0; e < ENGINES; e++) begin
+      traffic_magic[e] = -1;
+      traffic_top_byte[e] = 255;
+      high_matches[e] = 0;
+      matches_1024[e] = 0;
+      matches_2047[e] = 0;
+      engines[e].high_range_targets = 0;
+      engines[e].high_defaults = 0;
+      engines[e].high_sources = 0;
+    end
+  endfunction
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    int    tests [$];
+    int    start;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     seed_random(seed);
@@ -2428,14 +2468,10 @@ module dfa_cluster_2k_tb;
     for (int e = 0; e < ENGINES; e++) begin
       engines[e] = new();
       table_pending[e] = 0;
-      traffic_magic[e] = -1;
-      traffic_top_byte[e] = 255;
       records_per_engine[e] = 0;
-      high_matches[e] = 0;
-      matches_1024[e] = 0;
-      matches_2047[e] = 0;
       loaded[e] = 1'b0;
     end
+    test_defaults();
     for (int p = 0; p < PAIRS; p++) begin
       credits[p] = (p % 16 < C) ? 2 : 0;
       stream_flow[p] = 0;
@@ -2449,43 +2485,61 @@ module dfa_cluster_2k_tb;
     foreach (last_credit_engine[j])
       last_credit_engine[j] = -1;
     cluster_id = 2'(random_range(0, 3));
+    test_name = list;
     $display("test %s, seed %0d, CONTEXTS %0d, cluster %0d, period %.3f ns", test_name, seed, C, cluster_id,
              period_ns);
     if (dfa_pkg::STATE_BITS != STATE_BITS)
       fail($sformatf("the design's package has %0d state bits, the derivative %0d", dfa_pkg::STATE_BITS,
                      STATE_BITS));
 
-    reset_request = 1'b1;
-    repeat (8) @(posedge clk);
-    reset_request = 1'b0;
-    repeat (3) @(posedge clk);
-
-    case (test_name)
-      "workload", "random", "tables", "backpressure", "errors", "reset", "sequence", "latency",
-      "accept_all", "long_rows", "credit_order", "high_states", "pointer_halves", "write_while_scan":
-        started = 1'b1;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
+    // test list
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        string name;
+        int    found;
+        name = list.substr(start, i - 1);
+        found = -1;
+        foreach (test_names[k])
+          if (test_names[k] == name)
+            found = k;
+        if (found < 0)
+          fail($sformatf("unknown test %s", name));
+        else
+          tests.push_back(found);
+        start = i + 1;
       end
-    endcase
+    end
+    if (tests.size() == 0)
+      close_run();
+
+    foreach (tests[i]) begin
+      reset_request = 1'b1;
+      repeat (8) @(posedge clk);
+      reset_request = 1'b0;
+      repeat (3) @(posedge clk);
+      test_defaults();
+      running_test = tests[i];
+      wait (running_test < 0);
+    end
+    close_run();
   end
 
   // Each test starts from a block of its own, which keeps the compiled
   // bench in pieces that the C++ compiler takes in minutes.
-  initial begin wait (started); if (test_name == "workload") test_workload(); end
-  initial begin wait (started); if (test_name == "random") test_random(); end
-  initial begin wait (started); if (test_name == "tables") test_tables(); end
-  initial begin wait (started); if (test_name == "backpressure") test_backpressure(); end
-  initial begin wait (started); if (test_name == "errors") test_errors(); end
-  initial begin wait (started); if (test_name == "reset") test_reset(); end
-  initial begin wait (started); if (test_name == "sequence") test_sequence(); end
-  initial begin wait (started); if (test_name == "latency") test_latency(); end
-  initial begin wait (started); if (test_name == "accept_all") test_accept_all(); end
-  initial begin wait (started); if (test_name == "long_rows") test_long_rows(); end
-  initial begin wait (started); if (test_name == "credit_order") test_credit_order(); end
-  initial begin wait (started); if (test_name == "high_states") test_high_states(); end
-  initial begin wait (started); if (test_name == "pointer_halves") test_pointer_halves(); end
-  initial begin wait (started); if (test_name == "write_while_scan") test_write_while_scan(); end
+  initial forever begin wait (running_test == 0); test_workload(); running_test = -1; end
+  initial forever begin wait (running_test == 1); test_random(); running_test = -1; end
+  initial forever begin wait (running_test == 2); test_tables(); running_test = -1; end
+  initial forever begin wait (running_test == 3); test_backpressure(); running_test = -1; end
+  initial forever begin wait (running_test == 4); test_errors(); running_test = -1; end
+  initial forever begin wait (running_test == 5); test_reset(); running_test = -1; end
+  initial forever begin wait (running_test == 6); test_sequence(); running_test = -1; end
+  initial forever begin wait (running_test == 7); test_latency(); running_test = -1; end
+  initial forever begin wait (running_test == 8); test_accept_all(); running_test = -1; end
+  initial forever begin wait (running_test == 9); test_long_rows(); running_test = -1; end
+  initial forever begin wait (running_test == 10); test_credit_order(); running_test = -1; end
+  initial forever begin wait (running_test == 11); test_high_states(); running_test = -1; end
+  initial forever begin wait (running_test == 12); test_pointer_halves(); running_test = -1; end
+  initial forever begin wait (running_test == 13); test_write_while_scan(); running_test = -1; end
 
 endmodule
