@@ -52,12 +52,9 @@
       "+test=tables",
       "+test=backpressure",
       "+test=errors",
-      "+test=reset",
-      "+test=latency",
-      "+test=accept_all",
-      "+test=long_rows",
-      "+test=credit_order",
-      "+test=sequence",
+      "+test=reset,sequence",
+      "+test=latency,credit_order",
+      "+test=accept_all,long_rows",
       "+test=high_states",
       "+test=pointer_halves",
       "+test=write_while_scan"
