@@ -74,6 +74,10 @@ module dfa_cluster_2k_tb;
   typedef int int_queue_t [$];
 
   string test_name;
+  string test_names [14] = '{"workload", "random", "tables", "backpressure", "errors", "reset", "sequence",
+                             "latency", "accept_all", "long_rows", "credit_order", "high_states",
+                             "pointer_halves", "write_while_scan"};
+  int    running_test = -1;         // index into test_names while a test runs
   int    seed = 1;
   int    failures = 0;
   int    watchdog_edges = 60000;
@@ -2422,11 +2426,6 @@ module dfa_cluster_2k_tb;
   // MAIN
   // A run takes one test or a comma-separated list of them, with a reset
   // between two tests.
-  string test_names [14] = '{"workload", "random", "tables", "backpressure", "errors", "reset", "sequence",
-                             "latency", "accept_all", "long_rows", "credit_order", "high_states",
-                             "pointer_halves", "write_while_scan"};
-  int    running_test = -1;
-
   function automatic void test_defaults();
     ready_mode = 0;
     ready_percent = 50;
