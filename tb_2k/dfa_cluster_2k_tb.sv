@@ -118,6 +118,7 @@ module dfa_cluster_2k_tb;
   int                   table_writes_sent = 0;
   int                   busy_writes = 0;          // writes that hold back no chunk, to a scanning engine
   int                   idle_writes = 0;          // the same, to an idle engine
+  int                   scanning_writes = 0;      // writes that hold back chunks, while another engine holds some
   int                   last_send_edge = 0;
 
   // match_ready: 0 low, 1 high, 2 random with ready_percent, 3 high except
@@ -488,9 +489,11 @@ module dfa_cluster_2k_tb;
       west_valid = 1'b1;
       west_data = table_queue_data.pop_front();
       west_tag = table_queue_tag.pop_front();
-      if (table_queue_blocks.pop_front())
+      if (table_queue_blocks.pop_front()) begin
         table_pending[west_tag[TAG_ENGINE_HI:TAG_ENGINE_LO]]--;
-      else if (engine_idle(west_tag[TAG_ENGINE_HI:TAG_ENGINE_LO]))
+        if (others_scanning(west_tag[TAG_ENGINE_HI:TAG_ENGINE_LO]))
+          scanning_writes++;
+      end else if (engine_idle(west_tag[TAG_ENGINE_HI:TAG_ENGINE_LO]))
         idle_writes++;
       else
         busy_writes++;
@@ -707,6 +710,14 @@ module dfa_cluster_2k_tb;
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic bit others_scanning(input int engine);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (e != engine && !engine_idle(e))
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit all_quiet();
@@ -1576,6 +1587,8 @@ module dfa_cluster_2k_tb;
     send_half(engine, second, 1'b1, word);
     probe_words(engine, first, second);
     $display("pointer halves engine %0d: range bank writes between halves to banks %b", engine, 2'(parities));
+    if (parities == 0)
+      fail($sformatf("engine %0d: no row of word %0d to write a range bank between the halves", engine, first));
 
     // a reset between the halves loses the low half
     word = fresh_word(engine, group, first);
@@ -1789,6 +1802,7 @@ module dfa_cluster_2k_tb;
 
   task automatic test_write_while_scan();
     int chunks_before;
+    int scanning_before;
     int others;
     int writes;
     for (int e = 0; e < ENGINES; e++) begin
@@ -1813,13 +1827,15 @@ module dfa_cluster_2k_tb;
       load_base(engine, extension_group(engine));
       writes = table_queue_tag.size();
       chunks_before = chunks_sent;
+      scanning_before = scanning_writes;
       while (table_queue_tag.size() > 0)
         random_traffic(1);
       others = chunks_sent - chunks_before;
       $display("write while scan: %0d table writes to engine %0d with %0d chunks to the other engines between them",
                writes, engine, others);
-      if (others < writes / 4)
-        fail($sformatf("only %0d chunks to other engines during %0d table writes", others, writes));
+      if (scanning_writes - scanning_before != writes)
+        fail($sformatf("the other engines held no chunk at %0d of the %0d table writes to engine %0d",
+                       writes - (scanning_writes - scanning_before), writes, engine));
       traffic_engine_mask = 255;
       random_traffic(200);
     end
