@@ -9,3 +9,6 @@ VERIFY_BENCH_SIM_CMD = poppy sim --threads $(VERIFY_THREADS) --build-threads $(V
 
 # Timing sessions and level views take OpenROAD's Tcl in the router, without the flow's hooks.
 VERIFY_PNR_CMD = laypnr -exit
+
+# A macro for the testbench runs, such as the testbench that the probes bind into.
+VERIFY_SIM_DEFINE = +define+$(1)
