@@ -25,38 +25,42 @@ module latency_engine_watch #(parameter int ENGINE = 0) (
 
 endmodule
 
+`ifndef CLUSTER_BENCH
+`define CLUSTER_BENCH dfa_cluster_tb
+`endif
+
 module latency_probe;
 
   int edge_number = 0;
 
-  always @(posedge dfa_cluster_tb.clk)
+  always @(posedge `CLUSTER_BENCH.clk)
     edge_number <= edge_number + 1;
 
-  latency_engine_watch #(0) u_watch0 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine0.fill,
-    dfa_cluster_tb.dut.u_engine0.match_valid);
-  latency_engine_watch #(1) u_watch1 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine1.fill,
-    dfa_cluster_tb.dut.u_engine1.match_valid);
-  latency_engine_watch #(2) u_watch2 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine2.fill,
-    dfa_cluster_tb.dut.u_engine2.match_valid);
-  latency_engine_watch #(3) u_watch3 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine3.fill,
-    dfa_cluster_tb.dut.u_engine3.match_valid);
-  latency_engine_watch #(4) u_watch4 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine4.fill,
-    dfa_cluster_tb.dut.u_engine4.match_valid);
-  latency_engine_watch #(5) u_watch5 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine5.fill,
-    dfa_cluster_tb.dut.u_engine5.match_valid);
-  latency_engine_watch #(6) u_watch6 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine6.fill,
-    dfa_cluster_tb.dut.u_engine6.match_valid);
-  latency_engine_watch #(7) u_watch7 (dfa_cluster_tb.clk, edge_number, dfa_cluster_tb.cluster_id,
-    dfa_cluster_tb.west_valid, dfa_cluster_tb.west_tag, dfa_cluster_tb.dut.u_engine7.fill,
-    dfa_cluster_tb.dut.u_engine7.match_valid);
+  latency_engine_watch #(0) u_watch0 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine0.fill,
+    `CLUSTER_BENCH.dut.u_engine0.match_valid);
+  latency_engine_watch #(1) u_watch1 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine1.fill,
+    `CLUSTER_BENCH.dut.u_engine1.match_valid);
+  latency_engine_watch #(2) u_watch2 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine2.fill,
+    `CLUSTER_BENCH.dut.u_engine2.match_valid);
+  latency_engine_watch #(3) u_watch3 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine3.fill,
+    `CLUSTER_BENCH.dut.u_engine3.match_valid);
+  latency_engine_watch #(4) u_watch4 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine4.fill,
+    `CLUSTER_BENCH.dut.u_engine4.match_valid);
+  latency_engine_watch #(5) u_watch5 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine5.fill,
+    `CLUSTER_BENCH.dut.u_engine5.match_valid);
+  latency_engine_watch #(6) u_watch6 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine6.fill,
+    `CLUSTER_BENCH.dut.u_engine6.match_valid);
+  latency_engine_watch #(7) u_watch7 (`CLUSTER_BENCH.clk, edge_number, `CLUSTER_BENCH.cluster_id,
+    `CLUSTER_BENCH.west_valid, `CLUSTER_BENCH.west_tag, `CLUSTER_BENCH.dut.u_engine7.fill,
+    `CLUSTER_BENCH.dut.u_engine7.match_valid);
 
 endmodule
 
-bind dfa_cluster_tb latency_probe u_latency_probe ();
+bind `CLUSTER_BENCH latency_probe u_latency_probe ();

@@ -6,7 +6,11 @@ VERIFY_THREADS := 2
 
 .PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad verify-eco verify-eco-bad
 
-verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(if $(GRADE_LEVEL),verify-cluster-id verify-gate-cases)
+# The 1 GHz grade registers cluster_id and gates its banks and contexts by cases that its
+# own run counts.
+VERIFY_GRADE_CHECKS := $(if $(filter 1g,$(GRADE)),verify-cluster-id verify-gate-cases)
+
+verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(VERIFY_GRADE_CHECKS)
 
 # LEVEL INPUTS
 # A full sign-off run leaves each level's final netlist and parasitics under
@@ -106,13 +110,19 @@ $(foreach level,engine cluster eco,$(eval $(call verify_scan,$(level))))
 verify-reset: $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log
 	grep -h '^RESET after' $^
 
-# The 1 GHz grade's bank and context clock gates must have a known enable once the reset
-# has taken.
-VERIFY_RESET_GATES_engine := $(foreach gate,pointer even odd,u_gate_$(gate).u_icg) \
+# The SRAM and context clock gates of the 1 GHz grade and the 2K derivative, and the
+# derivative's gate of the pointer staging register, must have a known enable once the
+# reset has taken. The 900 MHz engine has none of these gates.
+VERIFY_RESET_GATES_1g := $(foreach gate,pointer even odd,u_gate_$(gate).u_icg) \
   $(foreach context,0 1 2 3 4 5 6 7 8 9 10 11,u_store.g_context[$(context)].u_context_gate.u_icg)
-VERIFY_RESET_FLAGS_engine := $(if $(GRADE_LEVEL),$(foreach gate,$(VERIFY_RESET_GATES_engine),--internal '$(gate)/ENA'))
+VERIFY_RESET_GATES_2k := $(VERIFY_RESET_GATES_1g) u_table_write.u_gate_staged.u_icg
+VERIFY_RESET_GATES_engine := $(VERIFY_RESET_GATES_$(GRADE))
+VERIFY_RESET_FLAGS_engine := $(foreach gate,$(VERIFY_RESET_GATES_engine),--internal '$(gate)/ENA')
+
+# The RTL of the 1 GHz grade and of the 2K derivative drives the sequence number.
+VERIFY_SEQUENCE_RTL := $(filter 1g 2k,$(GRADE))
 VERIFY_RESET_FLAGS_cluster := --control 'west_credit[7]' --control 'west_credit[15]' --control 'west_credit[23]' \
-  --control 'west_credit[31]' $(if $(GRADE_LEVEL),--control 'match_data[59]' --control 'match_data[60]' \
+  --control 'west_credit[31]' $(if $(VERIFY_SEQUENCE_RTL),--control 'match_data[59]' --control 'match_data[60]' \
   --control 'match_data[61]')
 VERIFY_RESET_FLAGS_eco := $(VERIFY_RESET_FLAGS_cluster) --control 'match_data[59]' --control 'match_data[60]' \
   --control 'match_data[61]'
@@ -215,22 +225,42 @@ $(foreach level,engine cluster eco,$(foreach corner,slow fast,$(eval $(call veri
 
 # LATENCIES
 # The testbench's latency run, with a probe bound into it that counts the edges at which
-# each engine's context store and match output register load.
+# each engine's context store and match output register load. The probe binds into
+# dfa_cluster_tb unless the file list defines CLUSTER_BENCH.
 verify-latency: $(VERIFY)/latency/report.txt
 	cat $<
 
-# verify_latency: report folder, file list, its inputs, further arguments of the run
+# verify_latency: report folder, file list, its inputs, further arguments of the run, and the
+# testbench's module where it is not dfa_cluster_tb
 define verify_latency
 $(1)/report.txt: $(3) $(call stamp,verify/latency_probe.sv verify/latency_check.py)
 	@mkdir -p $$(@D)
-	$$(VERIFY_BENCH_SIM_CMD) -f $(2) verify/latency_probe.sv --top dfa_cluster_tb +test=latency --seed 1 $(4) \
+	$$(VERIFY_BENCH_SIM_CMD) -f $(2) verify/latency_probe.sv --top $(or $(5),dfa_cluster_tb) +test=latency --seed 1 $(4) \
 	  > $$(@D)/latency.log 2>&1 || { tail -25 $$(@D)/latency.log; exit 1; }
 	python3 verify/latency_check.py $$(@D)/latency.log > $$@.tmp || { cat $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 endef
 
-ifeq ($(GRADE_LEVEL),)
+ifeq ($(GRADE),900m)
 $(eval $(call verify_latency,$(VERIFY)/latency,tb/files.f,$(call stamp,$(shell cat tb/files.f) tb/files.f)))
+else ifeq ($(GRADE),2k)
+# The 2K derivative's run: its own RTL, testbench and model, as its design description lists
+# them, with the SRAM and clock gate models. The list names the testbench for the probes.
+VERIFY_LATENCY_DESIGN := designs/cluster$(GRADE_LEVEL).json
+VERIFY_LATENCY_BENCH := $(shell python3 -c 'import json; print(json.load(open("$(VERIFY_LATENCY_DESIGN)"))["bench"]["top"])')
+VERIFY_LATENCY_SOURCES := $(shell python3 -c 'import json; design = json.load(open("$(VERIFY_LATENCY_DESIGN)")); \
+  print(" ".join(design["files"]))') $(VERIFY_SRAM_MODELS) tb/models/ICGx1_ASAP7_75t_R.v \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(VERIFY_LATENCY_DESIGN)"))["bench"]["files"]))')
+ifeq ($(strip $(VERIFY_LATENCY_BENCH)),)
+$(error $(VERIFY_LATENCY_DESIGN) names no testbench)
+endif
+
+$(VERIFY)/latency/files.f: $(call stamp,$(VERIFY_LATENCY_DESIGN))
+	@mkdir -p $(@D)
+	{ echo '$(call VERIFY_SIM_DEFINE,CLUSTER_BENCH=$(VERIFY_LATENCY_BENCH))'; printf '%s\n' $(VERIFY_LATENCY_SOURCES); } > $@
+
+$(eval $(call verify_latency,$(VERIFY)/latency,$(VERIFY)/latency/files.f,\
+  $(VERIFY)/latency/files.f $(call stamp,$(VERIFY_LATENCY_SOURCES)),,$(VERIFY_LATENCY_BENCH)))
 else
 # The 1 GHz grade's run: its own RTL, the testbench as the ECO patches it, and its period.
 VERIFY_LATENCY_SOURCES := $(call grade_rtl,$(filter rtl/%,$(shell cat tb/files.f)))
@@ -329,7 +359,7 @@ VERIFY_BAD := $(VERIFY)/bad
 
 verify-bad: $(VERIFY_NETLIST_engine) $(VERIFY_NETLISTS_cluster) $(VERIFY)/models/cells.v $(VERIFY)/models/kit_cells.v \
     $(VERIFY)/scan/engine/scan.log $(VERIFY)/reset/engine/reset.log $(VERIFY)/reset/cluster/reset.log \
-    $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_cluster_slow)
+    $(VERIFY_SPEF_engine_slow) $(VERIFY_SPEF_cluster_slow) $(if $(filter 2k,$(GRADE)),$(VERIFY)/latency/files.f)
 	@mkdir -p $(VERIFY_BAD)
 	@echo "scan: the engine's netlist with one scan input taken from two flops back"
 	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_scan.v --module dfa_engine \
@@ -354,7 +384,7 @@ verify-bad: $(VERIFY_NETLIST_engine) $(VERIFY_NETLISTS_cluster) $(VERIFY)/models
 	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/cluster_reset.f --top reset_x_tb > $(VERIFY_BAD)/cluster_reset.log \
 	  2>&1; then exit 1; fi
 	grep -m 3 '^RESET' $(VERIFY_BAD)/cluster_reset.log
-ifneq ($(GRADE_LEVEL),)
+ifneq ($(VERIFY_RESET_GATES_engine),)
 	@echo "reset: the loop's L2 valid holds its own value, so the bank gates' enables stay unknown"
 	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_gate_reset.v --module dfa_engine \
 	  --no-reset-flop 'u_loop.l2_valid'
@@ -363,6 +393,24 @@ ifneq ($(GRADE_LEVEL),)
 	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/gate_reset.f --top reset_x_tb > $(VERIFY_BAD)/gate_reset.log 2>&1; \
 	  then exit 1; fi
 	grep -m 3 '^RESET' $(VERIFY_BAD)/gate_reset.log
+endif
+ifeq ($(GRADE),2k)
+	@echo "reset: the table write's low-half flag holds its own value, so the staging gate's enable stays unknown"
+	python3 verify/break_netlist.py $(VERIFY_NETLIST_engine) $(VERIFY_BAD)/engine_staged_reset.v --module dfa_engine \
+	  --no-reset-flop 'u_table_write.l0_low'
+	sed 's#^$(VERIFY_NETLIST_engine)$$#$(VERIFY_BAD)/engine_staged_reset.v#' $(VERIFY)/reset/engine/files.f \
+	  > $(VERIFY_BAD)/staged_reset.f
+	if $(VERIFY_NETLIST_SIM_CMD) -f $(VERIFY_BAD)/staged_reset.f --top reset_x_tb > $(VERIFY_BAD)/staged_reset.log 2>&1; \
+	  then exit 1; fi
+	grep -m 1 '^RESET UNKNOWN .*u_gate_staged' $(VERIFY_BAD)/staged_reset.log
+	@echo "latency: the derivative's testbench on the 900 MHz grade's RTL, whose states have 10 bits"
+	{ grep '^+' $(VERIFY)/latency/files.f; grep '^rtl/' tb/files.f; grep -v '^+\|^rtl' $(VERIFY)/latency/files.f; } \
+	  > $(VERIFY_BAD)/latency.f
+	$(VERIFY_BENCH_SIM_CMD) -f $(VERIFY_BAD)/latency.f verify/latency_probe.sv --top $(VERIFY_LATENCY_BENCH) \
+	  +test=latency --seed 1 > $(VERIFY_BAD)/latency.log 2>&1 || true
+	if python3 verify/latency_check.py $(VERIFY_BAD)/latency.log > $(VERIFY_BAD)/latency.txt; then exit 1; fi
+	grep -m 1 'state bits' $(VERIFY_BAD)/latency.log
+	grep '^MISS\|^LATENCY' $(VERIFY_BAD)/latency.txt
 endif
 	@echo "flat timing: the functional constraints with 300 ps of setup uncertainty"
 	if $(VERIFY_TIMING_ENV) TOP=dfa_cluster MODE=func CORNER=slow REPORT_DIR=$(VERIFY_BAD)/flat \
