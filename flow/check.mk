@@ -2,28 +2,37 @@
 # The function checks of both levels with coverage and mutants, the engine's flow
 # through placement with its equivalence proof, the early constraint checks of both
 # levels and the floorplan targets. From a clean checkout the cluster is placed on
-# the engine's stand-in view, since the engine is not routed here. The 1 GHz grade's
-# function checks follow those of the match sequence ECO.
+# the engine's stand-in view, since the engine is not routed here. The function checks of
+# the 1 GHz grade and of the 2K derivative follow those of the match sequence ECO.
 
 CHECK_DIR := $(BUILD)/check
 CHECK_LEFS = $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: check check-function check-engine check-cluster floorplan-engine floorplan-cluster floorplan-bad signoff
 
+# Each part's wall time is added to times.txt, which is printed at the end. The first
+# line runs under make -n too, since the timed lines do.
+CHECK_TIMES := $(CHECK_DIR)/times.txt
+check_timed = start=$$(date +%s); $(1); echo "$$(( $$(date +%s) - start )) s  $(1)" >> $(CHECK_TIMES)
+
 check:
-	$(MAKE) check-function
-	$(MAKE) eco-function
-	$(MAKE) GRADE=1g check-function
-	$(MAKE) GRADE=1g verify-gate-cases
-	$(MAKE) check-engine
-	$(MAKE) check-cluster
+	+mkdir -p $(CHECK_DIR) && rm -f $(CHECK_TIMES)
+	$(call check_timed,$(MAKE) check-function)
+	$(call check_timed,$(MAKE) eco-function)
+	$(call check_timed,$(MAKE) GRADE=1g check-function)
+	$(call check_timed,$(MAKE) GRADE=1g verify-gate-cases)
+	$(call check_timed,$(MAKE) GRADE=2k check-function)
+	$(call check_timed,$(MAKE) check-engine)
+	$(call check_timed,$(MAKE) check-cluster)
+	@cat $(CHECK_TIMES)
 
 # The grade's sign-off levels.
 ENGINE_LEVEL := engine$(GRADE_LEVEL)
 CLUSTER_LEVEL := cluster$(GRADE_LEVEL)
 
-# The 1 GHz grade's bench is the frozen one with the match sequence ECO's patch.
-check-function: $(if $(GRADE_LEVEL),eco-sources)
+# The 1 GHz grade's bench is the frozen one with the match sequence ECO's patch. The 2K
+# derivative has its own.
+check-function: $(if $(filter 1g,$(GRADE)),eco-sources)
 	signoff run signoff/$(ENGINE_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/engine_function
 	signoff run signoff/$(CLUSTER_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/cluster_function
 
@@ -116,42 +125,43 @@ spares-routed: $(BUILD)/engine/final.odb $(BUILD)/cluster/final.odb
 	  || { grep -E '^(PASS|FAIL|Error)' $(CLUSTER_DIR)/logs/check_spares.log; exit 1; }
 	grep -E '^(PASS|FAIL|SPARE|UTILIZATION)' $(CLUSTER_DIR)/logs/check_spares.log
 
-# SIGN-OFF OF BOTH GRADES
-# make signoff builds and signs off both grades side by side, each in make calls of its own:
-# the 900 MHz grade in build/ and the 1 GHz grade in build/1g. First every level of both grades
-# from its sources to GDS, the 900 MHz grade's match sequence ECO included; the cluster reads
-# the routed engine's views, so it is built in a make call after the engine's. Then, since the
-# 1 GHz grade's sign-off compares its footprint with the 900 MHz grade's routed levels, the
-# sign-off command on each grade's engine and then its cluster (and the ECO), and the
-# project's own checks. SIGNOFF_ARGS sets the cores of each sign-off run, and --record there
-# renews runs/signoff.csv from this run; the runs that record then take turns on a lock, since
-# each rewrites that file.
+# SIGN-OFF OF EVERY GRADE
+# make signoff builds and signs off the grades side by side, each in make calls of its own:
+# the 900 MHz grade in build/, the 1 GHz grade in build/1g and the 2K derivative in build/2k.
+# First every level of each grade from its sources to GDS, the 900 MHz grade's match sequence
+# ECO included; the cluster reads the routed engine's views, so it is built in a make call after
+# the engine's. Then, since the sign-off of the 1 GHz grade and of the derivative compares
+# their footprint with the 900 MHz grade's routed levels, the sign-off command on each grade's
+# engine and then its cluster (and the ECO), and the project's own checks. SIGNOFF_ARGS sets
+# the cores of each sign-off run, and --record there renews runs/signoff.csv from this run; the
+# runs that record then take turns on a lock, since each rewrites that file.
 SIGNOFF_ARGS ?= -j 6
 SIGNOFF_LOCK := build/signoff.lock
 signoff_run = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOCK)) \
   signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(1)
 
-.PHONY: layout-grade signoff-grade layout-900m layout-1g signoff-900m signoff-1g
+.PHONY: layout-grade signoff-grade layout-900m layout-1g layout-2k signoff-900m signoff-1g signoff-2k
 signoff:
 	@mkdir -p build
-	$(MAKE) -j 2 layout-900m layout-1g
-	$(MAKE) -j 2 signoff-900m signoff-1g
+	$(MAKE) -j 3 layout-900m layout-1g layout-2k
+	$(MAKE) -j 3 signoff-900m signoff-1g signoff-2k
 
 # Each grade's steps run one at a time, since a step's content stamps must not be taken
 # before the step that writes the file.
-layout-900m layout-1g: layout-%:
+layout-900m layout-1g layout-2k: layout-%:
 	$(MAKE) -j 1 GRADE=$* layout-grade
 
-signoff-900m signoff-1g: signoff-%:
+signoff-900m signoff-1g signoff-2k: signoff-%:
 	$(MAKE) -j 1 GRADE=$* signoff-grade
 
-# The 1 GHz grade's testbench is the frozen one with the ECO's patch, applied to a copy.
+# The 1 GHz grade's testbench is the frozen one with the ECO's patch, applied to a copy. The
+# 2K derivative has its own.
 layout-grade:
 	$(MAKE) engine
 	$(MAKE) cluster
 ifeq ($(GRADE),900m)
 	$(MAKE) eco-synth eco-route eco-gds
-else
+else ifeq ($(GRADE),1g)
 	$(MAKE) eco-sources
 endif
 
@@ -160,7 +170,7 @@ endif
 .PHONY: signoff-cluster-level signoff-eco-level
 signoff-grade:
 	$(call signoff_run,$(ENGINE_LEVEL))
-	$(MAKE) -j 2 signoff-cluster-level $(if $(GRADE_LEVEL),,signoff-eco-level)
+	$(MAKE) -j 2 signoff-cluster-level $(if $(filter 900m,$(GRADE)),signoff-eco-level)
 	$(MAKE) -j 1 verify
 	$(MAKE) -j 1 spares-routed
 ifeq ($(GRADE),900m)
@@ -206,12 +216,14 @@ handoff_design = $(HANDOFF)/$(1)/dfa_$(HANDOFF_LEVEL_$(1))
 handoff_views = $(addprefix $(call handoff_design,$(1)),.gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_func_$(corner).sdc _scan_shift_$(corner).sdc _$(corner).lib))
 
-# The 900 MHz grade's hand-off holds the ECO's cluster as well; the 1 GHz grade's has the
-# engine and the cluster only, in build/1g/handoff.
-HANDOFF_FOLDERS := engine cluster $(if $(GRADE_LEVEL),,eco)
+# The 900 MHz grade's hand-off holds the ECO's cluster as well; those of the 1 GHz grade and
+# the 2K derivative have the engine and the cluster only, in build/1g/handoff and
+# build/2k/handoff.
+HANDOFF_ECO := $(filter 900m,$(GRADE))
+HANDOFF_FOLDERS := engine cluster $(if $(HANDOFF_ECO),eco)
 HANDOFF_INPUTS := $(BUILD)/engine/final.odb $(BUILD)/engine/final.gds $(HANDOFF_ENGINE_VIEWS)/dfa_engine.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_VIEWS)/dfa_engine_$(corner).lib) \
-  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds $(if $(GRADE_LEVEL),,$(BUILD)/eco/final.odb $(BUILD)/eco/final.gds)
+  $(BUILD)/cluster/final.odb $(BUILD)/cluster/final.gds $(if $(HANDOFF_ECO),$(BUILD)/eco/final.odb $(BUILD)/eco/final.gds)
 ifneq ($(filter handoff-grade $(HANDOFF)/%,$(MAKECMDGOALS)),)
 handoff_missing := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
 ifneq ($(handoff_missing),)
@@ -219,12 +231,12 @@ $(error the hand-off needs $(handoff_missing): route both levels (and in the 900
 endif
 endif
 
-# make handoff writes both grades' views side by side, each grade's one step at a time.
-.PHONY: handoff handoff-grade handoff-900m handoff-1g
+# make handoff writes every grade's views side by side, each grade's one step at a time.
+.PHONY: handoff handoff-grade handoff-900m handoff-1g handoff-2k
 handoff:
-	$(MAKE) -j 2 handoff-900m handoff-1g
+	$(MAKE) -j 3 handoff-900m handoff-1g handoff-2k
 
-handoff-900m handoff-1g: handoff-%:
+handoff-900m handoff-1g handoff-2k: handoff-%:
 	$(MAKE) -j 1 GRADE=$* handoff-grade
 
 handoff-grade: $(foreach folder,$(HANDOFF_FOLDERS),$(call handoff_views,$(folder)))
@@ -277,9 +289,9 @@ HANDOFF_VIEW_LABEL_cluster := dfa_cluster
 HANDOFF_VIEW_LABEL_eco := eco/dfa_cluster
 
 # Bits 61:59 of match_data are reserved and tied to 0 in release 1.3, and scan_en is held at
-# 0 in the functional mode, so these ports carry no arcs. The ECO and the 1 GHz grade drive
-# the three bits from the sequence counter, so their views must time them.
-HANDOFF_UNTIMED_cluster := $(if $(GRADE_LEVEL),,'match_data[59]' 'match_data[60]' 'match_data[61]') scan_en
+# 0 in the functional mode, so these ports carry no arcs. The ECO, the 1 GHz grade and the 2K
+# derivative drive the three bits from the sequence counter, so their views must time them.
+HANDOFF_UNTIMED_cluster := $(if $(filter 900m,$(GRADE)),'match_data[59]' 'match_data[60]' 'match_data[61]') scan_en
 HANDOFF_UNTIMED_eco := scan_en
 
 $(HANDOFF_CLUSTER_SDC): $(call stamp,$(CLUSTER_FUNC_SDC))
