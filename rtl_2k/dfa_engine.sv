@@ -122,7 +122,9 @@ module dfa_engine
     end
   end
 
-  always_ff @(posedge in_clk) begin
+  // The input register's gated clock stops when the next transfer is for another
+  // engine, so the word is taken on the free clock.
+  always_ff @(posedge clk) begin
     if (pointer_write_in && !in_high) begin
       low_word <= in_word;
     end
