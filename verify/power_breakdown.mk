@@ -26,16 +26,24 @@ $(POWER_OUT)/cluster.txt: $(addprefix $(POWER_RUN_cluster)/,$(POWER_RUN_FILES)) 
 
 # BUS TOGGLES
 # The 1 GHz grade runs its own RTL with the testbench as the ECO patches it, and the models beside that copy.
-POWER_RTL_SWAP ?= $(if $(GRADE_LEVEL),$(wildcard $(GRADE_RTL_DIR)/*.sv))
-POWER_TB ?= $(if $(GRADE_LEVEL),$(ECO_SRC)/tb/dfa_cluster_tb.sv,tb/dfa_cluster_tb.sv)
+POWER_RTL_SWAP ?= $(if $(filter 1g,$(GRADE)),$(wildcard $(GRADE_RTL_DIR)/*.sv))
+POWER_TB ?= $(if $(filter 1g,$(GRADE)),$(ECO_SRC)/tb/dfa_cluster_tb.sv,tb/dfa_cluster_tb.sv)
 POWER_TB_SOURCE = $(if $(filter $(ECO_SRC)/%,$(POWER_TB)),$(ECO_APPLIED),$(POWER_TB))
 
+ifeq ($(GRADE),2k)
+# The probe's widths are those of 10-bit states and 128-bit pointer words, so it would count
+# the derivative's wider buses short. The rule fails instead.
+$(POWER_OUT)/buses/files.f:
+	@echo "POWER FAIL verify/bus_probe.sv has the bus widths of the 1,024-state engine, not the 2K derivative's"
+	@exit 1
+else
 $(POWER_OUT)/buses/files.f: tb/files.f $(POWER_RTL_SWAP) $(POWER_TB_SOURCE)
 	@mkdir -p $(@D)
 	sed $(foreach file,$(POWER_RTL_SWAP),-e 's#^rtl/$(notdir $(file))$$#$(file)#') \
 	  -e 's#^tb/dfa_cluster_tb.sv$$#$(POWER_TB)#' -e 's#^tb/models/#$(dir $(POWER_TB))models/#' tb/files.f > $@.tmp
 	for file in $(POWER_RTL_SWAP) $(POWER_TB); do grep -qx "$$file" $@.tmp || { echo "$$file is not in $@"; exit 1; }; done
 	mv $@.tmp $@
+endif
 
 $(POWER_OUT)/buses/run.log: $(POWER_OUT)/buses/files.f verify/bus_probe.sv
 	$(VERIFY_BENCH_SIM_CMD) -f $< verify/bus_probe.sv --top dfa_cluster_tb --top bus_probe +test=workload \

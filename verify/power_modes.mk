@@ -30,16 +30,20 @@ endif
 POWER_MODES_NETLISTS = $(POWER_MODES_NETLIST_engine) $(POWER_MODES_NETLIST_cluster)
 POWER_MODES_REPORT_engine := $(POWER_MODES_FROM)/signoff/$(VERIFY_RUN_engine)/report.json
 POWER_MODES_REPORT_cluster := $(POWER_MODES_FROM)/signoff/$(VERIFY_RUN_cluster)/report.json
-POWER_MODES_LIBS := $(subst _SS_,_TT_,$(call kit_libs,RVT LVT)) $(KIT_LIB)/fakeram_256x128.lib
+POWER_MODES_LIBS := $(subst _SS_,_TT_,$(call kit_libs,RVT LVT)) $(VERIFY_SRAM_LIBS)
 POWER_MODES_LIMITS := signoff/engine$(GRADE_LEVEL).limits.toml
 POWER_MODES_KIT_MODELS := $(POWER_MODES_FROM)/verify/models/kit_cells.v
-POWER_MODES_MODELS = $(POWER_MODES_KIT_MODELS) tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
+POWER_MODES_MODELS = $(POWER_MODES_KIT_MODELS) tb/models/ICGx1_ASAP7_75t_R.v $(strip $(VERIFY_SRAM_MODELS))
 POWER_MODES_PACKAGE := $(call grade_rtl,rtl/dfa_pkg.sv)
 
-# The 1 GHz grade's workload runs the testbench as the ECO patches it.
-POWER_MODES_BENCH := $(if $(GRADE_LEVEL),$(POWER_MODES_FROM)/eco/src/tb/dfa_cluster_tb.sv,tb/dfa_cluster_tb.sv)
-POWER_MODES_BENCH_SOURCE := $(if $(and $(GRADE_LEVEL),$(filter $(BUILD),$(POWER_MODES_FROM))),$(ECO_APPLIED),\
+# The 1 GHz grade's workload runs the testbench as the ECO patches it, and the 2K derivative's
+# its own testbench with the models and defines of its latency run.
+POWER_MODES_BENCH_1g := $(POWER_MODES_FROM)/eco/src/tb/dfa_cluster_tb.sv
+POWER_MODES_BENCH_2k := tb_2k/dfa_cluster_2k_tb.sv
+POWER_MODES_BENCH := $(or $(POWER_MODES_BENCH_$(GRADE)),tb/dfa_cluster_tb.sv)
+POWER_MODES_BENCH_SOURCE := $(if $(and $(filter 1g,$(GRADE)),$(filter $(BUILD),$(POWER_MODES_FROM))),$(ECO_APPLIED),\
   $(POWER_MODES_BENCH))
+POWER_MODES_BENCH_TOP := $(or $(VERIFY_LATENCY_BENCH),dfa_cluster_tb)
 
 # BENCHES
 # Every run dumps only the nets of the top and of each engine, so the sessions read
@@ -50,6 +54,14 @@ $(POWER_MODES_SIM)/physical.v $(POWER_MODES_SIM)/load_edges.txt &: $(POWER_MODES
 	python3 verify/power_modes.py bench-inputs --top dfa_cluster $(addprefix --netlist ,$(POWER_MODES_NETLISTS)) \
 	  --models $(POWER_MODES_KIT_MODELS) --out $(@D)
 
+ifeq ($(GRADE),2k)
+$(POWER_MODES_SIM)/workload/files.f: $(VERIFY)/latency/files.f $(POWER_MODES_SIM)/physical.v
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(POWER_MODES_KIT_MODELS) $(POWER_MODES_SIM)/physical.v $(POWER_MODES_NETLISTS) \
+	    $(POWER_MODES_PACKAGE); \
+	  grep -v '^rtl' $(VERIFY)/latency/files.f; echo verify/power_dump.sv; } > $@
+	grep -q '^+' $@
+else
 $(POWER_MODES_SIM)/workload/files.f: $(POWER_MODES_BENCH_SOURCE) $(POWER_MODES_SIM)/physical.v $(call stamp,tb/files.f)
 	@mkdir -p $(@D)
 	{ printf '%s\n' $(POWER_MODES_KIT_MODELS) $(POWER_MODES_SIM)/physical.v $(POWER_MODES_NETLISTS) \
@@ -57,19 +69,20 @@ $(POWER_MODES_SIM)/workload/files.f: $(POWER_MODES_BENCH_SOURCE) $(POWER_MODES_S
 	  grep -v '^rtl/' tb/files.f | sed 's#^tb/dfa_cluster_tb.sv$$#$(POWER_MODES_BENCH)#'; \
 	  echo verify/power_dump.sv; } > $@
 	grep -qx '$(POWER_MODES_BENCH)' $@
+endif
 
 $(POWER_MODES_SIM)/idle/files.f $(POWER_MODES_SIM)/shift/files.f: $(POWER_MODES_SIM)/physical.v
 	@mkdir -p $(@D)
 	printf '%s\n' $(POWER_MODES_MODELS) $(POWER_MODES_SIM)/physical.v $(POWER_MODES_NETLISTS) $(POWER_MODES_PACKAGE) \
 	  verify/power_$(notdir $(@D))_tb.sv > $@
 
-POWER_MODES_RUN_workload = --top dfa_cluster_tb --top power_dump +test=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS)
+POWER_MODES_RUN_workload = --top $(POWER_MODES_BENCH_TOP) --top power_dump +test=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS)
 POWER_MODES_RUN_idle = --top power_idle_tb +period_ns=$(GRADE_PERIOD_NS)
 POWER_MODES_RUN_shift = --top power_shift_tb -GLOAD_EDGES=$(file <$(POWER_MODES_SIM)/load_edges.txt)
 POWER_MODES_PASS_workload := BENCH PASS
 POWER_MODES_PASS_idle := POWER IDLE PASS
 POWER_MODES_PASS_shift := POWER SHIFT PASS
-POWER_MODES_SOURCES_workload := model/dfa_model.sv verify/power_dump.sv
+POWER_MODES_SOURCES_workload := $(if $(filter 2k,$(GRADE)),model_2k/dfa_model_2k.sv,model/dfa_model.sv) verify/power_dump.sv
 POWER_MODES_SOURCES_idle := verify/power_idle_tb.sv
 POWER_MODES_SOURCES_shift := verify/power_shift_tb.sv
 POWER_MODES_INPUTS_workload = $(POWER_MODES_BENCH_SOURCE)
@@ -94,7 +107,7 @@ endef
 $(foreach mode,workload idle shift,$(eval $(call power_modes_sim,$(mode))))
 
 # SESSIONS
-POWER_MODES_SCOPE_workload := dfa_cluster_tb/dut
+POWER_MODES_SCOPE_workload := $(POWER_MODES_BENCH_TOP)/dut
 POWER_MODES_SCOPE_idle := power_idle_tb/dut
 POWER_MODES_SCOPE_shift := power_shift_tb/dut
 POWER_MODES_SCOPE_engine := /u_engine0
@@ -191,7 +204,7 @@ power-modes-bad: $(POWER_MODES_SIM)/idle/run.log $(POWER_MODES_SIM)/shift/files.
 	$(call power_modes_bad_session,clock,with the shift constraints,power_idle_tb/dut/u_engine0,\
 	  $(POWER_MODES_SIM)/idle/idle.vcd,$(call level_sdc,engine,scan_shift))
 	$(call power_modes_bad_session,liberty,without the LVT Liberty,power_idle_tb/dut/u_engine0,\
-	  $(POWER_MODES_SIM)/idle/idle.vcd,,$(subst _SS_,_TT_,$(call kit_libs,RVT)) $(KIT_LIB)/fakeram_256x128.lib)
+	  $(POWER_MODES_SIM)/idle/idle.vcd,,$(subst _SS_,_TT_,$(call kit_libs,RVT)) $(VERIFY_SRAM_LIBS))
 	@echo "power: the idle bench with 20 cycles for the drain"
 	$(call power_modes_bad_bench,drain,idle,$(POWER_MODES_RUN_idle) -GDRAIN_LIMIT=20,POWER IDLE FAIL)
 	@echo "power: the shift bench with its window after 100 edges"

@@ -39,33 +39,39 @@ def bench_inputs(args):
 
 
 # SUMMARY
-def read_totals(path):
-    """Group sums in mW, with leakage in each group, and the macro count of each part."""
+def read_totals(folder, macro_mw):
+    """Group sums in mW, with leakage in each group, the macro count of each part, and the
+    fixed power of its macros by master from the part's own instance table."""
     parts = {}
-    with open(path) as handle:
+    with open(folder / "totals.tsv") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             part = parts.setdefault(row["part"], {"leakage": 0.0})
             part[row["group"]] = float(row["total_w"]) * 1e3
             part["leakage"] += float(row["leakage_w"]) * 1e3
             if row["group"] == "macro":
                 part["macros"] = int(row["cells"])
-    for part in parts.values():
+    for name, part in parts.items():
         part["view"] = sum(part[group] for group in GROUPS)
+        with open(folder / f"{name}.tsv") as handle:
+            cells = [row["cell"] for row in csv.DictReader(handle, delimiter="\t") if row["cell"] in macro_mw]
+        if len(cells) != part.get("macros", 0):
+            sys.exit(f"POWER FAIL {folder}: {name} has {part.get('macros', 0)} macros, {len(cells)} of them "
+                     f"with a fixed power in the limits")
+        part["fixed"] = sum(macro_mw[cell] for cell in cells)
     return parts
 
 
 def add(parts, times=1):
-    total = {key: times * sum(part[key] for part in parts) for key in GROUPS + ("leakage", "view", "macros")}
+    total = {key: times * sum(part[key] for part in parts) for key in GROUPS + ("leakage", "view", "macros", "fixed")}
     return total
 
 
-def signoff_figures(path, macro_mw, macros):
+def signoff_figures(path, fixed, macros):
     """Sign-off's figures of a level in the same form. Its macro group holds the fixed
     macro power, which is taken out here so that the column shows the view alone."""
     if not path.exists():
         return None
     figures = json.loads(path.read_text())["figures"]
-    fixed = macros * macro_mw
     result = {
         "clock": figures["clock_power_mw"],
         "sequential": figures["sequential_power_mw"],
@@ -73,6 +79,7 @@ def signoff_figures(path, macro_mw, macros):
         "macro": figures["macro_power_mw"] - fixed,
         "leakage": figures["leakage_power_mw"],
         "macros": macros,
+        "fixed": fixed,
     }
     result["view"] = sum(result[group] for group in GROUPS)
     return result
@@ -88,8 +95,10 @@ def rows(label, figures, macro_mw):
     names += [("leakage", "leakage, in the groups above"), ("view", "total from the views")]
     lines = [(f"{label}, {name}", [f.get(key) for f in figures]) for key, name in names]
     if macros:
-        fixed = macros * macro_mw
-        lines.append((f"{label}, fixed macro power {macros} x {macro_mw:g}", [fixed] * len(figures)))
+        fixed = max(f.get("fixed", 0.0) for f in figures)
+        each = set(macro_mw.values())
+        count = f"{macros} x {each.pop():g}" if len(each) == 1 else f"of {macros} macros"
+        lines.append((f"{label}, fixed macro power {count}", [fixed] * len(figures)))
         lines.append((f"{label}, total", [f["view"] + fixed if "view" in f else None for f in figures]))
     return lines
 
@@ -105,7 +114,7 @@ def table(lines, columns):
 
 def summary(args):
     root = pathlib.Path(args.dir)
-    macro_mw = tomllib.loads(pathlib.Path(args.limits).read_text())["power"]["macro_mw"]["fakeram_256x128"]
+    macro_mw = tomllib.loads(pathlib.Path(args.limits).read_text())["power"]["macro_mw"]
     failures = []
     results = {}
     for level in ("engine", "cluster"):
@@ -115,20 +124,24 @@ def summary(args):
             if not report.exists() or not report.read_text().rstrip().endswith("POWER PASS"):
                 failures.append(f"{level} {mode}: no passing power run in {folder}")
                 continue
-            results[level, mode] = read_totals(folder / "totals.tsv")
+            results[level, mode] = read_totals(folder, macro_mw)
     if failures:
         for failure in failures:
             print(f"POWER FAIL {failure}")
         sys.exit(1)
 
     columns = ["workload", "sign-off", "idle", "shift"]
+    if len(set(macro_mw.values())) == 1:
+        fixed_each = f"{next(iter(macro_mw.values())):g} mW"
+    else:
+        fixed_each = ", ".join(f"{figure:g} mW ({master})" for master, figure in sorted(macro_mw.items()))
     text = [f"Power by mode at TT, {args.grade} grade, netlists and parasitics of {args.source}",
-            f"The fixed macro power of {macro_mw:g} mW a macro is listed apart from the macro view.",
+            f"The fixed macro power of {fixed_each} a macro is listed apart from the macro view.",
             "Sign-off's column is its workload figure with the fixed macro power taken out of its macro group.", ""]
 
     # ENGINE LEVEL
     engine = [results["engine", mode]["engine"] for mode in MODES]
-    engine_signoff = signoff_figures(pathlib.Path(args.signoff_engine), macro_mw, engine[0]["macros"]) or {}
+    engine_signoff = signoff_figures(pathlib.Path(args.signoff_engine), engine[0]["fixed"], engine[0]["macros"]) or {}
     text.append("ENGINE LEVEL: dfa_engine alone, with the activity of u_engine0 in the cluster runs")
     text += table(rows("engine", [engine[0], engine_signoff, engine[1], engine[2]], macro_mw), columns)
 
@@ -157,7 +170,7 @@ def summary(args):
     text.append("engines with the fixed macro power, by instance (mW)")
     text.append(f"  {'':<10}" + "".join(f"{mode:>10}" for mode in MODES))
     for name in engines:
-        values = [parts[name]["view"] + parts[name]["macros"] * macro_mw for parts in per_mode]
+        values = [parts[name]["view"] + parts[name]["fixed"] for parts in per_mode]
         text.append(f"  {name:<10}" + "".join(f"{value:10.3f}" for value in values))
     text.append("")
 
