@@ -157,6 +157,10 @@ module power_idle_tb #(
 
     for (int engine = 0; engine < ENGINES; engine++) begin
       send(pointer_word(), table_tag(engine, TABLE_POINTER));
+`ifdef POINTER_HALVES
+      // The 2K engine stages the low half and writes the word with its high half.
+      send('0, table_tag(engine, TABLE_POINTER) | (TAG_BITS'(1) << TAG_HALF));
+`endif
       send({range_slot(MATCH_BYTE, 1'b1), range_slot(MATCH_BYTE - 8'd1, 1'b0)}, table_tag(engine, TABLE_EVEN));
       send('0, table_tag(engine, TABLE_ODD));
     end

@@ -77,7 +77,8 @@ $(POWER_MODES_SIM)/idle/files.f $(POWER_MODES_SIM)/shift/files.f: $(POWER_MODES_
 	  verify/power_$(notdir $(@D))_tb.sv > $@
 
 POWER_MODES_RUN_workload = --top $(POWER_MODES_BENCH_TOP) --top power_dump +test=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS)
-POWER_MODES_RUN_idle = --top power_idle_tb +period_ns=$(GRADE_PERIOD_NS)
+POWER_MODES_RUN_idle = --top power_idle_tb +period_ns=$(GRADE_PERIOD_NS) \
+  $(if $(filter 2k,$(GRADE)),$(call VERIFY_SIM_DEFINE,POINTER_HALVES))
 POWER_MODES_RUN_shift = --top power_shift_tb -GLOAD_EDGES=$(file <$(POWER_MODES_SIM)/load_edges.txt)
 POWER_MODES_PASS_workload := BENCH PASS
 POWER_MODES_PASS_idle := POWER IDLE PASS
