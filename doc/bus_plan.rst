@@ -731,3 +731,87 @@ earlier clock (run record 1 GHz top hold 1). Hold passes at the fast corner
 in both grades. The match port's
 ``match_ready`` into M3 is the worst bus path of both grades, since its
 555-ps input delay leaves 410 ps at 1.000 ns.
+
+BENCH-DFA 2K
+------------
+
+BENCH-DFA 2K keeps the 900 MHz cluster's outline, pins, stations and spine,
+and only its engines differ, so its buses are those above.
+``make GRADE=2k bus-plan`` measured its routed cluster in the working build
+of the derivative's first sign-off (run record BENCH-DFA 2K 1). Every station
+stands in its column as in the 900 MHz grade, no top signal runs below M7
+inside an engine, and no top wire runs on M7 over the engines.
+
+.. list-table:: Repeaters of BENCH-DFA 2K
+   :header-rows: 1
+
+   * - Bus
+     - Port buffers
+     - Repair buffers
+     - Hold buffers
+     - Total
+   * - chunk
+     - 177
+     - 1,061
+     - 399
+     - 1,637
+   * - pass-through
+     - 177
+     - 1,085
+     - 1
+     - 1,263
+   * - match
+     - 63
+     - 370
+     - 10
+     - 443
+   * - credit
+     - 64
+     - 247
+     - 35
+     - 346
+   * - reset
+     - 1
+     - 31
+     - 14
+     - 46
+   * - all buses, each counted once
+     - 482
+     - 1,737
+     - 450
+     - 2,669
+
+.. list-table:: Worst setup path of each bus, BENCH-DFA 2K
+   :header-rows: 1
+   :widths: 14 10 30 46
+
+   * - Bus
+     - Slack (ps)
+     - Segment
+     - Path
+   * - chunk
+     - 257.1
+     - ingress to taps
+     - ``u_ingress.spine_data[19]`` to tap 3's ``chunk_data[19]``
+   * - pass-through
+     - 250.4
+     - ingress to P1
+     - ``u_ingress.spine_data[19]`` to ``u_pass1.out_bus[19]``
+   * - match
+     - 102.0
+     - match port ready to M3
+     - ``match_ready`` to the tail clock gate enable of M3
+   * - credit
+     - 342.5
+     - east port to forward east
+     - ``east_credit[20]`` to ``u_credit_forward_east.lane_credit[18]``
+   * - reset
+     - 270.1
+     - column registers to stations and engines
+     - column 3's reset register to the head clock gate enable of M2
+
+The spine's repair buffers stay within 2% of the other grades'. The west
+port's inputs take 388 of the 450 hold buffers (the 1 GHz grade's 330, the
+900 MHz grade's 180), for the reason given for the 1 GHz grade: the input
+budgets' reference register is chosen before the wires are estimated. Hold
+passes at the fast corner.
