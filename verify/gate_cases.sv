@@ -1,4 +1,8 @@
-// Cases at the clock gates of the 1 GHz grade's engines, counted over a testbench run.
+// Cases at the bank and context clock gates of the engines, counted over a testbench run.
+`ifndef CLUSTER_BENCH
+`define CLUSTER_BENCH dfa_cluster_tb
+`endif
+
 module gate_cases;
   import dfa_pkg::*;
 
@@ -35,7 +39,7 @@ module gate_cases;
   // The second index of a context case is the slot that the fill takes, or the head
   // slot at reset.
 `define GATE_CASES_ENGINE(ENGINE) \
-  always @(posedge dfa_cluster_tb.dut.clk) begin \
+  always @(posedge `CLUSTER_BENCH.dut.clk) begin \
     int found; \
     if (ENGINE.u_loop.l1_valid === 1'b1) begin \
       found = boundary(ENGINE.u_loop.entry, ENGINE.u_loop.l1_pass); \
@@ -44,7 +48,7 @@ module gate_cases;
     end \
   end \
   for (genvar c = 0; c < CONTEXTS; c++) begin \
-    always @(posedge dfa_cluster_tb.dut.clk) begin \
+    always @(posedge `CLUSTER_BENCH.dut.clk) begin \
       if ((ENGINE.u_store.g_context[c].fill_here === 1'b1) && \
           (ENGINE.u_store.g_context[c].writeback_here === 1'b1)) begin \
         counts[5][ENGINE.u_store.g_context[c].fill_slot]++; \
@@ -59,14 +63,14 @@ module gate_cases;
     end \
   end
 
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine0)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine1)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine2)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine3)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine4)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine5)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine6)
-  `GATE_CASES_ENGINE(dfa_cluster_tb.dut.u_engine7)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine0)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine1)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine2)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine3)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine4)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine5)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine6)
+  `GATE_CASES_ENGINE(`CLUSTER_BENCH.dut.u_engine7)
 
   final begin
     for (int c = 0; c < CASES; c++)

@@ -6,9 +6,9 @@ VERIFY_THREADS := 2
 
 .PHONY: verify verify-scan verify-reset verify-flat verify-clock verify-latency verify-bad verify-eco verify-eco-bad
 
-# The 1 GHz grade registers cluster_id and gates its banks and contexts by cases that its
-# own run counts.
-VERIFY_GRADE_CHECKS := $(if $(filter 1g,$(GRADE)),verify-cluster-id verify-gate-cases)
+# The 1 GHz grade registers cluster_id. It and the 2K derivative gate their banks and
+# contexts by cases that their own runs count.
+VERIFY_GRADE_CHECKS := $(if $(filter 1g,$(GRADE)),verify-cluster-id) $(if $(filter 1g 2k,$(GRADE)),verify-gate-cases)
 
 verify: verify-scan verify-reset verify-flat verify-clock verify-latency $(VERIFY_GRADE_CHECKS)
 
@@ -307,16 +307,21 @@ verify-cluster-id-bad:
 	$(call cluster_id_run,$(VERIFY)/bad/cluster_id,$(VERIFY)/bad/cluster_id/dfa_cluster.sv)
 	if grep -q '^CLUSTER_ID PASS' $(VERIFY)/bad/cluster_id/run.log; then exit 1; fi
 	grep '^CLUSTER_ID FAIL' $(VERIFY)/bad/cluster_id/run.log
+endif
 
 # CASES AT THE GRADE'S CLOCK GATES
+ifneq ($(filter 1g 2k,$(GRADE)),)
 # The grade reads a range bank only when the pass's window reaches its word, and clocks a
 # context's scan state only at its fill, write-back and reset. Over the testbench's tables,
 # random and reset runs, every engine's lookups must reach each bank bound with both
 # start-word parities, and its contexts each gate case with both slots, while the RTL's
-# assertions check every cycle. The long-rows run alone reaches none of the bounds.
-VERIFY_GATE_TESTS := tables random reset
+# assertions check every cycle. The long-rows run alone reaches none of the bounds. The 2K
+# derivative's testbench fills a context's other slot at its last write-back in slot 0 only
+# in its run of table writes beside scanning engines, which it therefore adds.
+VERIFY_GATE_TESTS := tables random reset $(if $(filter 2k,$(GRADE)),write_while_scan)
 gate_case_run = $(VERIFY_BENCH_SIM_CMD) -f $(VERIFY)/latency/files.f verify/gate_cases.sv \
-  --top dfa_cluster_tb --top gate_cases +test=$(2) +period_ns=$(GRADE_PERIOD_NS) --seed 1 > $(1) 2>&1
+  --top $(or $(VERIFY_LATENCY_BENCH),dfa_cluster_tb) --top gate_cases +test=$(2) +period_ns=$(GRADE_PERIOD_NS) \
+  --seed 1 > $(1) 2>&1
 # gate_case_sum: run logs. Sums each case over the runs and fails where a count is 0.
 gate_case_sum = awk '/^GATE CASE /{name = $$3; for (i = 4; i <= NF - 2; i++) name = name " " $$i; \
   first[name] += $$(NF - 1); second[name] += $$NF; if (!(name in seen)) { seen[name] = 1; order[++count] = name } } \
