@@ -306,24 +306,28 @@ package dfa_model_2k;
   } range_t;
 
   // TABLE LOOKUP
-  // One transition from table images alone, pass by pass as the row
-  // semantics state them. Returns 0 when the images give no defined answer:
+  // Pass p of byte b in state s, from table images alone, as the row
+  // semantics state it. Returns 0 when the images give no defined answer:
   // an unknown bit, an offset above 5, a reserved bit set or a window that
-  // does not hold the row.
-  function automatic bit table_lookup(
+  // does not hold the row. The pass reads the pointer word s[10:3] and the
+  // range words first_word and first_word + 1.
+  function automatic bit table_pass(
       const ref logic [POINTER_BITS-1:0] pointer_image [256],
       const ref logic [127:0] even_image [256], const ref logic [127:0] odd_image [256],
-      input int s, input int b, output int next, output bit accept, output int pass_count,
-      output bit took_default);
-    logic [31:0] entry;
-    int          length;
-    int          offset;
-    int          start;
+      input int s, input int b, input int p, output bit decided, output int next, output bit accept,
+      output bit took_default, output int first_word);
+    logic [31:0]  entry;
+    int           length;
+    int           offset;
+    int           start;
+    int           second_word;
+    logic [127:0] words [2];
     entry = pointer_image[s >> 3][32 * (s & 7) +: 32];
+    decided = 1'b0;
     next = 0;
     accept = 1'b0;
-    pass_count = 0;
     took_default = 1'b1;
+    first_word = 0;
     if ($isunknown(entry))
       return 1'b0;
     length = entry[PTR_LENGTH_LO +: 8];
@@ -334,41 +338,56 @@ package dfa_model_2k;
     if (offset > 5)
       return 1'b0;
 
-    for (int p = 0; p < 32; p++) begin
-      int           first_word;
-      int           second_word;
-      logic [127:0] words [2];
-      pass_count = p + 1;
-      first_word = (start + 2 * p) % WORDS;
-      second_word = (start + 2 * p + 1) % WORDS;
-      words[0] = first_word[0] ? odd_image[first_word >> 1] : even_image[first_word >> 1];
-      words[1] = second_word[0] ? odd_image[second_word >> 1] : even_image[second_word >> 1];
-
-      for (int r = 12 * p - offset; r <= 12 * p - offset + 11; r++) begin
-        int          word;
-        int          slot;
-        logic [20:0] item;
-        if (r < 0 || r >= length)
-          continue;
-        word = (start + (offset + r) / SLOTS_PER_WORD) % WORDS;
-        slot = (offset + r) % SLOTS_PER_WORD;
-        if (word == first_word)
-          item = words[0][SLOT_BITS * slot +: SLOT_BITS];
-        else if (word == second_word)
-          item = words[1][SLOT_BITS * slot +: SLOT_BITS];
-        else
-          return 1'b0;
-        if ($isunknown(item) || item[SLOT_RESERVED])
-          return 1'b0;
-        if (b <= item[SLOT_UPPER_LO +: 8]) begin
-          next = item[SLOT_TARGET_LO +: STATE_BITS];
-          accept = item[SLOT_ACCEPT];
-          took_default = 1'b0;
-          return 1'b1;
-        end
+    first_word = (start + 2 * p) % WORDS;
+    second_word = (start + 2 * p + 1) % WORDS;
+    words[0] = first_word[0] ? odd_image[first_word >> 1] : even_image[first_word >> 1];
+    words[1] = second_word[0] ? odd_image[second_word >> 1] : even_image[second_word >> 1];
+    for (int r = 12 * p - offset; r <= 12 * p - offset + 11; r++) begin
+      int          word;
+      int          slot;
+      logic [20:0] item;
+      if (r < 0 || r >= length)
+        continue;
+      word = (start + (offset + r) / SLOTS_PER_WORD) % WORDS;
+      slot = (offset + r) % SLOTS_PER_WORD;
+      if (word == first_word)
+        item = words[0][SLOT_BITS * slot +: SLOT_BITS];
+      else if (word == second_word)
+        item = words[1][SLOT_BITS * slot +: SLOT_BITS];
+      else
+        return 1'b0;
+      if ($isunknown(item) || item[SLOT_RESERVED])
+        return 1'b0;
+      if (b <= item[SLOT_UPPER_LO +: 8]) begin
+        next = item[SLOT_TARGET_LO +: STATE_BITS];
+        accept = item[SLOT_ACCEPT];
+        took_default = 1'b0;
+        decided = 1'b1;
+        return 1'b1;
       end
+    end
+    decided = 12 * p - offset + 11 >= length - 1;
+    return 1'b1;
+  endfunction
 
-      if (12 * p - offset + 11 >= length - 1)
+  // One whole transition, pass by pass, from one set of images.
+  function automatic bit table_lookup(
+      const ref logic [POINTER_BITS-1:0] pointer_image [256],
+      const ref logic [127:0] even_image [256], const ref logic [127:0] odd_image [256],
+      input int s, input int b, output int next, output bit accept, output int pass_count,
+      output bit took_default);
+    next = 0;
+    accept = 1'b0;
+    pass_count = 0;
+    took_default = 1'b1;
+    for (int p = 0; p < 32; p++) begin
+      bit decided;
+      int first_word;
+      pass_count = p + 1;
+      if (!table_pass(pointer_image, even_image, odd_image, s, b, p, decided, next, accept, took_default,
+                      first_word))
+        return 1'b0;
+      if (decided)
         return 1'b1;
     end
     return 1'b0;
@@ -673,6 +692,25 @@ package dfa_model_2k;
   endclass
 
   // ENGINE
+  typedef struct {
+    int                      sampled;        // west port sample
+    bit                      changes;        // clear for a low half, which only takes a bubble
+    logic [1:0]              table_number;
+    int                      address;
+    logic [POINTER_BITS-1:0] old_word;
+    logic [POINTER_BITS-1:0] new_word;
+  } table_write_t;
+
+  typedef struct {
+    int           context_number;
+    bit           first;
+    int           flow;
+    int           offset;
+    int           last_byte;
+    logic [127:0] data;
+    int           sampled;                   // west port sample
+  } chunk_t;
+
   // Tables as the engine's writes leave them, the pointer staging register,
   // per context state, and the record stream of every accepted chunk.
   class dfa_engine_model;
@@ -683,6 +721,10 @@ package dfa_model_2k;
     logic [7:0]              staged_address;
     logic [HALF_BITS-1:0]    staged_low;
     logic [STATE_BITS-1:0]   state [16];
+    table_write_t            write_log [$];        // every write that takes a bubble
+    bit                      pointer_read [16][256];
+    bit                      range_read [16][WORDS];
+    int                      conflict_context;     // context that read the word the last write changed
     int                      undefined_lookups;
     int                      undefined_state;      // the last lookup with no defined answer
     int                      undefined_byte;
@@ -700,30 +742,80 @@ package dfa_model_2k;
       high_range_targets = 0;
       high_defaults = 0;
       high_sources = 0;
+      conflict_context = -1;
       reset();
     endfunction
 
     // Tables survive a reset; the staging register does not.
     function void reset();
-      foreach (state[c])
+      foreach (state[c]) begin
         state[c] = '0;
+        release_words(c);
+      end
       staged = 1'b0;
     endfunction
 
-    // A table write for this engine; returns the error code, 0 when taken.
-    function logic [3:0] write(input logic [TAG_BITS-1:0] tag, input logic [DATA_BITS-1:0] data);
-      int address;
+    // WORDS IN USE
+    // A chunk's records are drawn from the tables at its arrival, which holds
+    // only while no write changes a word that its passes read. The words
+    // are kept per context until its last chunk is credited.
+    function void release_words(input int context_number);
+      foreach (pointer_read[context_number][a])
+        pointer_read[context_number][a] = 1'b0;
+      foreach (range_read[context_number][w])
+        range_read[context_number][w] = 1'b0;
+    endfunction
+
+    function void mark_words(input int context_number, input int s, input int first_word);
+      pointer_read[context_number][s >> 3] = 1'b1;
+      range_read[context_number][first_word] = 1'b1;
+      range_read[context_number][(first_word + 1) % WORDS] = 1'b1;
+    endfunction
+
+    function int word_reader(input logic [1:0] table_number, input int address);
+      for (int c = 0; c < 16; c++) begin
+        if (table_number == TABLE_POINTER && pointer_read[c][address])
+          return c;
+        if (table_number == TABLE_EVEN && range_read[c][2 * address])
+          return c;
+        if (table_number == TABLE_ODD && range_read[c][2 * address + 1])
+          return c;
+      end
+      return -1;
+    endfunction
+
+    // A table write for this engine, sampled at the west port at at_edge;
+    // returns the error code, 0 when taken.
+    function logic [3:0] write(input logic [TAG_BITS-1:0] tag, input logic [DATA_BITS-1:0] data,
+                               input int at_edge);
+      table_write_t change;
+      int           address;
       address = tag[TAG_WORD_HI:TAG_WORD_LO];
+      conflict_context = -1;
+      change.sampled = at_edge;
+      change.changes = 1'b1;
+      change.table_number = tag[TAG_TABLE_HI:TAG_TABLE_LO];
+      change.address = address;
+      change.old_word = '0;
+      change.new_word = '0;
       case (tag[TAG_TABLE_HI:TAG_TABLE_LO])
-        TABLE_EVEN: even_bank[address] = data;
-        TABLE_ODD:  odd_bank[address] = data;
+        TABLE_EVEN: begin
+          change.old_word[127:0] = even_bank[address];
+          even_bank[address] = data;
+        end
+        TABLE_ODD: begin
+          change.old_word[127:0] = odd_bank[address];
+          odd_bank[address] = data;
+        end
         TABLE_RESERVED: return ERROR_TABLE_CODE;
         default: begin
           if (!tag[TAG_HALF]) begin
             staged = 1'b1;
             staged_address = 8'(address);
             staged_low = data;
+            change.changes = 1'b0;
           end else if (staged && staged_address == address) begin
+            change.old_word = pointer_table[address];
             pointer_table[address] = {data, staged_low};
             staged = 1'b0;
           end else begin
@@ -732,34 +824,61 @@ package dfa_model_2k;
           end
         end
       endcase
+      change.new_word = (change.table_number == TABLE_POINTER) ? pointer_table[address] : {128'b0, data};
+      write_log.push_back(change);
+      if (change.changes)
+        conflict_context = word_reader(change.table_number, address);
       return 4'd0;
     endfunction
 
-    function bit lookup(input int s, input int b, output int next, output bit accept,
-                        output int pass_count);
-      bit took_default;
-      bit defined;
-      defined = table_lookup(pointer_table, even_bank, odd_bank, s, b, next, accept, pass_count,
-                             took_default);
-      if (!defined) begin
-        undefined_lookups++;
-        undefined_state = s;
-        undefined_byte = b;
-        return 1'b0;
-      end
-      if (s >= 1024)
-        high_sources++;
-      if (next >= 1024) begin
-        if (took_default)
-          high_defaults++;
-        else
-          high_range_targets++;
-      end
-      return 1'b1;
+    // Undo or redo one logged write on a set of table images.
+    function void apply_write(ref logic [POINTER_BITS-1:0] pointer_view [256], ref logic [127:0] even_view [256],
+                              ref logic [127:0] odd_view [256], input table_write_t change, input bit undo);
+      logic [POINTER_BITS-1:0] word;
+      word = undo ? change.old_word : change.new_word;
+      case (change.table_number)
+        TABLE_POINTER: pointer_view[change.address] = word;
+        TABLE_EVEN:    even_view[change.address] = word[127:0];
+        TABLE_ODD:     odd_view[change.address] = word[127:0];
+        default: ;
+      endcase
     endfunction
 
-    // Records of one chunk, in byte order; also counts passes. Returns 0
-    // when a lookup has no defined answer in the tables.
+    function bit lookup(input int context_number, input int s, input int b, output int next,
+                        output bit accept, output int pass_count);
+      bit took_default;
+      next = 0;
+      accept = 1'b0;
+      pass_count = 0;
+      took_default = 1'b1;
+      for (int p = 0; p < 32; p++) begin
+        bit decided;
+        int first_word;
+        pass_count = p + 1;
+        if (!table_pass(pointer_table, even_bank, odd_bank, s, b, p, decided, next, accept, took_default,
+                        first_word))
+          break;
+        mark_words(context_number, s, first_word);
+        if (decided) begin
+          if (s >= 1024)
+            high_sources++;
+          if (next >= 1024) begin
+            if (took_default)
+              high_defaults++;
+            else
+              high_range_targets++;
+          end
+          return 1'b1;
+        end
+      end
+      undefined_lookups++;
+      undefined_state = s;
+      undefined_byte = b;
+      return 1'b0;
+    endfunction
+
+    // Records of one chunk, in byte order, from the tables at its arrival;
+    // also counts passes. Returns 0 when a lookup has no defined answer.
     function bit scan(input int context_number, input bit first, input int flow,
                       input int offset, input int last_byte, input logic [127:0] data,
                       ref logic [ENGINE_RECORD_BITS-1:0] records [$], ref int pass_total);
@@ -773,7 +892,7 @@ package dfa_model_2k;
         int pass_count;
         int b;
         b = data[8 * i +: 8];
-        if (!lookup(s, b, next, accept, pass_count)) begin
+        if (!lookup(context_number, s, b, next, accept, pass_count)) begin
           defined = 1'b0;
           next = 0;
           accept = 1'b0;
@@ -786,6 +905,91 @@ package dfa_model_2k;
       end
       state[context_number] = STATE_BITS'(s);
       return defined;
+    endfunction
+
+    // TIMED SCAN
+    // Chunks of one context that scans while no other context of the engine
+    // holds a chunk. Byte 0 of a chunk issues WEST_TO_ISSUE edges after its
+    // sample, or a loop trip after the context's last pass if that is later,
+    // and each further pass a loop trip after the one before. An accepted
+    // table write takes the issue slot bubble_delay edges after its sample,
+    // ahead of the context, whose pass then issues an edge later. Each pass
+    // reads the tables as they stand at its own issue. The tables and the
+    // context's state are left as they are; final_state is the state after
+    // the last chunk.
+    function bit scan_alone(input chunk_t chunks [$], input int bubble_delay,
+                            ref logic [ENGINE_RECORD_BITS-1:0] records [$], output int final_state,
+                            output int pass_total);
+      logic [POINTER_BITS-1:0] pointer_view [256];
+      logic [127:0]            even_view [256];
+      logic [127:0]            odd_view [256];
+      int                      next_write;
+      int                      issue;
+      int                      s;
+      pass_total = 0;
+      final_state = 0;
+      if (chunks.size() == 0)
+        return 1'b1;
+      pointer_view = pointer_table;
+      even_view = even_bank;
+      odd_view = odd_bank;
+
+      // tables as they stood before the first issue
+      issue = chunks[0].sampled + WEST_TO_ISSUE;
+      next_write = write_log.size();
+      while (next_write > 0 && write_log[next_write - 1].sampled + bubble_delay >= issue) begin
+        next_write--;
+        if (write_log[next_write].changes)
+          apply_write(pointer_view, even_view, odd_view, write_log[next_write], 1'b1);
+      end
+
+      s = int'(state[chunks[0].context_number]);
+      foreach (chunks[k]) begin
+        if (chunks[k].sampled + WEST_TO_ISSUE > issue)
+          issue = chunks[k].sampled + WEST_TO_ISSUE;
+        if (chunks[k].first)
+          s = 0;
+        for (int i = 0; i <= chunks[k].last_byte; i++) begin
+          int b;
+          b = chunks[k].data[8 * i +: 8];
+          for (int p = 0; p <= 32; p++) begin
+            bit decided;
+            int next;
+            bit accept;
+            bit took_default;
+            int first_word;
+
+            // bubbles up to this pass's slot
+            while (next_write < write_log.size() && write_log[next_write].sampled + bubble_delay <= issue) begin
+              if (write_log[next_write].sampled + bubble_delay == issue)
+                issue++;
+              if (write_log[next_write].changes)
+                apply_write(pointer_view, even_view, odd_view, write_log[next_write], 1'b0);
+              next_write++;
+            end
+
+            if (p == 32 || !table_pass(pointer_view, even_view, odd_view, s, b, p, decided, next, accept,
+                                       took_default, first_word)) begin
+              undefined_lookups++;
+              undefined_state = s;
+              undefined_byte = b;
+              return 1'b0;
+            end
+            mark_words(chunks[k].context_number, s, first_word);
+            pass_total++;
+            issue += LOOP_STAGES;
+            if (decided) begin
+              if (accept)
+                records.push_back(match_record(chunks[k].context_number, chunks[k].flow,
+                                               chunks[k].offset * 16 + i, next));
+              s = next;
+              break;
+            end
+          end
+        end
+      end
+      final_state = s;
+      return 1'b1;
     endfunction
   endclass
 

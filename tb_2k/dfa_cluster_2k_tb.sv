@@ -71,6 +71,9 @@ module dfa_cluster_2k_tb;
   // BENCH STATE
   typedef logic [RECORD_BITS-1:0] record_queue_t [$];
   typedef logic [ENGINE_RECORD_BITS-1:0] error_queue_t [$];
+  typedef logic [TAG_BITS-1:0] tag_queue_t [$];
+  typedef logic [3:0] code_queue_t [$];
+  typedef chunk_t chunk_queue_t [$];
   typedef int int_queue_t [$];
 
   string test_name;
@@ -96,6 +99,10 @@ module dfa_cluster_2k_tb;
   dfa_engine_model engines [ENGINES];
   record_queue_t   expected [PAIRS];      // per engine and context
   error_queue_t    error_sent [ENGINES];
+  tag_queue_t      error_tags [ENGINES];  // tag and code of each dropped transfer, beside error_sent
+  code_queue_t     error_codes [ENGINES];
+  bit              timed [ENGINES];       // chunks wait for resolve_timed
+  chunk_queue_t    deferred [ENGINES];
   int              credits [PAIRS];
   int_queue_t      outstanding_length [PAIRS];
   int_queue_t      outstanding_edge [PAIRS];
@@ -149,6 +156,10 @@ module dfa_cluster_2k_tb;
   int   drop_count_total = 0;
   int   errors_sent = 0;
   int   errors_by_code [5] = '{0, 0, 0, 0, 0};
+  int   half_records_checked = 0;     // code 4 records held to the interface's format
+  int   watched_engine = -1;          // engine whose bubbles are logged
+  int_queue_t bubble_edges;           // sample edges of its writes that take a bubble
+  int   unbubbled_writes = 0;         // its writes dropped with code 3 or 4
   int   chunks_sent = 0;
   int   credits_received = 0;
   int   bytes_credited = 0;
@@ -161,6 +172,7 @@ module dfa_cluster_2k_tb;
   int_queue_t log_credit_pair;
   int_queue_t log_record_edge;
   int_queue_t log_record_engine;
+  int_queue_t log_record_kind;
   int_queue_t log_east_edge;
   int   records_per_engine [ENGINES];
   int   high_matches [ENGINES];           // match records with a target above 1,023
@@ -199,6 +211,10 @@ module dfa_cluster_2k_tb;
     for (int e = 0; e < ENGINES; e++) begin
       errors_sent -= error_sent[e].size();
       error_sent[e].delete();
+      error_tags[e].delete();
+      error_codes[e].delete();
+      deferred[e].delete();
+      timed[e] = 1'b0;
       engines[e].reset();
     end
     foreach (last_credit_engine[j])
@@ -206,6 +222,14 @@ module dfa_cluster_2k_tb;
   endfunction
 
   // TRANSFER ACCOUNTING
+  function automatic void log_drop(input int engine, input logic [TAG_BITS-1:0] tag, input logic [3:0] code);
+    error_sent[engine].push_back(error_record(tag, code));
+    error_tags[engine].push_back(tag);
+    error_codes[engine].push_back(code);
+    errors_sent++;
+    errors_by_code[code]++;
+  endfunction
+
   // Called for each transfer at the edge that samples it.
   function automatic void account_transfer(input logic [DATA_BITS-1:0] data,
                                             input logic [TAG_BITS-1:0] tag, input int at_edge);
@@ -222,20 +246,26 @@ module dfa_cluster_2k_tb;
     if (tag[TAG_WRITE]) begin
       logic [3:0] code;
       table_writes_sent++;
-      code = engines[engine].write(tag, data);
+      code = engines[engine].write(tag, data, at_edge);
+      if (engine == watched_engine) begin
+        if (code == 4'd0)
+          bubble_edges.push_back(at_edge);
+        else
+          unbubbled_writes++;
+      end
       if (code != 4'd0) begin
-        error_sent[engine].push_back(error_record(tag, code));
-        errors_sent++;
-        errors_by_code[code]++;
+        log_drop(engine, tag, code);
+      end else if (engines[engine].conflict_context >= 0) begin
+        fail($sformatf("bench wrote table %0d word %0d of engine %0d while context %0d still scans with it",
+                       tag[TAG_TABLE_HI:TAG_TABLE_LO], tag[TAG_WORD_HI:TAG_WORD_LO], engine,
+                       engines[engine].conflict_context));
       end
       return;
     end
 
     context_number = tag[TAG_CONTEXT_HI:TAG_CONTEXT_LO];
     if (context_number >= C) begin
-      error_sent[engine].push_back(error_record(tag, ERROR_CONTEXT_RANGE));
-      errors_sent++;
-      errors_by_code[ERROR_CONTEXT_RANGE]++;
+      log_drop(engine, tag, ERROR_CONTEXT_RANGE);
       return;
     end
     p = pair(engine, context_number);
@@ -246,9 +276,7 @@ module dfa_cluster_2k_tb;
           || at_edge + WEST_TO_STORE >= outstanding_edge[p][0] + WEST_TO_MATCH_REG
                                         + LOOP_STAGES * outstanding_length[p][0] - LOOP_STAGES)
         fail($sformatf("bench sent engine %0d context %0d a chunk without a credit", engine, context_number));
-      error_sent[engine].push_back(error_record(tag, ERROR_NO_SLOT));
-      errors_sent++;
-      errors_by_code[ERROR_NO_SLOT]++;
+      log_drop(engine, tag, ERROR_NO_SLOT);
       return;
     end
 
@@ -260,6 +288,27 @@ module dfa_cluster_2k_tb;
     chunks_sent++;
     last_byte = tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO];
     pass_total = 0;
+
+    // a timed chunk waits for the writes around it
+    if (timed[engine]) begin
+      chunk_t chunk;
+      if (deferred[engine].size() > 0 && deferred[engine][0].context_number != context_number)
+        fail($sformatf("engine %0d: a timed chunk for context %0d beside context %0d", engine, context_number,
+                       deferred[engine][0].context_number));
+      chunk.context_number = context_number;
+      chunk.first = tag[TAG_FIRST];
+      chunk.flow = tag[TAG_FLOW_HI:TAG_FLOW_LO];
+      chunk.offset = tag[TAG_OFFSET_HI:TAG_OFFSET_LO];
+      chunk.last_byte = last_byte;
+      chunk.data = data;
+      chunk.sampled = at_edge;
+      deferred[engine].push_back(chunk);
+      outstanding_length[p].push_back(last_byte + 1);
+      outstanding_edge[p].push_back(at_edge);
+      outstanding_passes[p].push_back(0);
+      return;
+    end
+
     if (!engines[engine].scan(context_number, tag[TAG_FIRST], tag[TAG_FLOW_HI:TAG_FLOW_LO],
                               tag[TAG_OFFSET_HI:TAG_OFFSET_LO], last_byte, data, records, pass_total)) begin
       fail($sformatf("engine %0d context %0d: byte %0d in state %0d looks up a table word that was never written whole",
@@ -284,6 +333,40 @@ module dfa_cluster_2k_tb;
       records_since_reset++;
   endfunction
 
+  // ERROR RECORD FORMAT
+  // The cluster's error record, bit for bit from the interface's tables and
+  // apart from the model's packer, so that a misreading shared by the model
+  // and the design still shows. The sequence number is left at 0.
+  function automatic logic [RECORD_BITS-1:0] interface_error(input logic [TAG_BITS-1:0] tag,
+                                                             input logic [3:0] code, input int engine,
+                                                             input int count);
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    record[63:62] = 2'b10;
+    record[58:57] = cluster_id;
+    record[56:54] = 3'(engine);
+    record[53:50] = tag[39:36];
+    record[49:34] = tag[35:20];
+    record[33:14] = 20'(tag[19:4] * 16 + tag[3:0]);
+    record[13:4] = 10'(count);
+    record[3:0] = code;
+    return record;
+  endfunction
+
+  // Field by field, for the message of a record that matches nothing.
+  function automatic void error_fields(input logic [RECORD_BITS-1:0] record, input logic [TAG_BITS-1:0] tag,
+                                       input logic [3:0] code, input int engine, input int count);
+    logic [RECORD_BITS-1:0] wanted;
+    wanted = interface_error(tag, code, engine, count);
+    $display("error record fields against the oldest dropped transfer of engine %0d (tag %h):", engine, tag);
+    $display("  kind %b/%b, cluster %0d/%0d, engine %0d/%0d, context %0d/%0d", record[63:62], wanted[63:62],
+             record[58:57], wanted[58:57], record[56:54], wanted[56:54], record[53:50], wanted[53:50]);
+    $display("  flow %h/%h (table %0d/%0d, half %b/%b, word %0d/%0d)", record[49:34], wanted[49:34],
+             record[49:48], wanted[49:48], record[42], wanted[42], record[41:34], wanted[41:34]);
+    $display("  offset %0d/%0d, last byte %0d/%0d, drop count %0d/%0d, code %0d/%0d", record[33:18],
+             wanted[33:18], record[17:14], wanted[17:14], record[13:4], wanted[13:4], record[3:0], wanted[3:0]);
+  endfunction
+
   function automatic void take_record(input logic [RECORD_BITS-1:0] record, input int at_edge);
     int engine;
     int context_number;
@@ -297,6 +380,7 @@ module dfa_cluster_2k_tb;
     if (logging) begin
       log_record_edge.push_back(at_edge);
       log_record_engine.push_back(engine);
+      log_record_kind.push_back(record[63:62]);
     end
     // the model leaves the sequence number at 0
     body = record;
@@ -332,27 +416,37 @@ module dfa_cluster_2k_tb;
     if (record[63:62] == KIND_ERROR) begin
       int index;
       int count;
+      logic [RECORD_BITS-1:0] wanted;
       index = -1;
-      count = record[REC_COUNT_LO +: 10];
+      count = record[13:4];
       error_records++;
       drop_count_total += count;
-      for (int i = 0; i < error_sent[engine].size(); i++) begin
-        logic [ENGINE_RECORD_BITS-1:0] sent;
-        sent = error_sent[engine][i];
-        if (sent[53:14] == record[53:14] && sent[3:0] == record[3:0]) begin
+      for (int i = 0; i < error_tags[engine].size(); i++) begin
+        wanted = interface_error(error_tags[engine][i], error_codes[engine][i], engine, count);
+        if (body === wanted) begin
           index = i;
           break;
         end
       end
       if (index < 0) begin
+        if (error_tags[engine].size() > 0)
+          error_fields(record, error_tags[engine][0], error_codes[engine][0], engine, count);
         fail($sformatf("error record %h from engine %0d matches no dropped transfer", record, engine));
         return;
       end
+      if (error_sent[engine][index][53:14] !== body[53:14] || error_sent[engine][index][3:0] !== body[3:0])
+        fail($sformatf("the model's error record %h differs from the interface's %h", error_sent[engine][index],
+                       body));
       if (count != index)
         fail($sformatf("error record %h carries drop count %0d, %0d errors were not queued before it",
                        record, count, index));
-      repeat (index + 1)
+      if (record[3:0] == 4'd4)
+        half_records_checked++;
+      repeat (index + 1) begin
         void'(error_sent[engine].pop_front());
+        void'(error_tags[engine].pop_front());
+        void'(error_codes[engine].pop_front());
+      end
       return;
     end
 
@@ -390,6 +484,8 @@ module dfa_cluster_2k_tb;
     void'(outstanding_length[p].pop_front());
     void'(outstanding_edge[p].pop_front());
     void'(outstanding_passes[p].pop_front());
+    if (outstanding_length[p].size() == 0)
+      engines[engine].release_words(context_number);
     credits[p]++;
     last_credit_engine[column_of(engine)] = engine;
     if (column_of(engine) == order_column)
@@ -1498,6 +1594,94 @@ module dfa_cluster_2k_tb;
          table_tag(cluster_id, engine, TABLE_POINTER, address, high_half, 1'b1));
   endtask
 
+  // A transfer sampled at the west port at edge at_edge exactly.
+  task automatic send_at(input logic [DATA_BITS-1:0] data, input logic [TAG_BITS-1:0] tag, input int at_edge);
+    while (edge_count + 2 < at_edge)
+      @(posedge clk);
+    send(data, tag);
+    if (last_send_edge != at_edge)
+      fail($sformatf("transfer sampled at edge %0d, planned for edge %0d", last_send_edge, at_edge));
+  endtask
+
+  task automatic check_first_edges(input int after_end, input string what);
+    if (last_send_edge != reset_end_edge + RESET_FIRST_EDGE - 1 + after_end)
+      fail($sformatf("%s sampled at edge %0d, reset ended at edge %0d", what, last_send_edge, reset_end_edge));
+  endtask
+
+  task automatic reset_pulse();
+    @(posedge clk);
+    reset_request = 1'b1;
+    cycles(RESET_LOW_EDGES);
+    reset_request = 1'b0;
+  endtask
+
+  // A third chunk behind two in the context's slots.
+  function automatic logic [TAG_BITS-1:0] full_slot_tag(input int engine, input int context_number);
+    logic [TAG_BITS-1:0] tag;
+    tag = chunk_tag(cluster_id, engine, context_number, 1'b0, 1'b0, 16'hC000 | error_serial, 0, 0);
+    tag[TAG_FIRST] = random_percent(50);
+    tag[TAG_OFFSET_HI:TAG_OFFSET_LO] = 16'(random_range(0, 65535));
+    tag[TAG_LASTBYTE_HI:TAG_LASTBYTE_LO] = 4'(random_range(0, 15));
+    error_serial = (error_serial + 1) % 16384;
+    return tag;
+  endfunction
+
+  // Eight pairs of a dispatch byte to a test state of the word and a probe
+  // byte. The first dispatch byte lies in pass 0 of the dispatcher row.
+  function automatic logic [DATA_BITS-1:0] word_chunk(input int engine, input int address);
+    int                   entries [$];
+    logic [DATA_BITS-1:0] data;
+    for (int k = 0; k < test_states[engine].size(); k++)
+      if (test_states[engine][k] >> 3 == address && k <= 6)
+        entries.push_back(k);
+    for (int i = 0; i < 8; i++) begin
+      data[16 * i +: 8] = 8'(entries[random_range(0, entries.size() - 1)]);
+      data[16 * i + 8 +: 8] = 8'(random_range(0, 255));
+    end
+    return data;
+  endfunction
+
+  // TIMED CHUNKS
+  // Chunks of one context of an otherwise idle engine, whose records wait
+  // for the table writes around them and then come from the model's timed
+  // scan.
+  task automatic start_timed(input int engine);
+    if (!engine_idle(engine) || deferred[engine].size() != 0)
+      fail($sformatf("engine %0d is not idle at the start of a timed case", engine));
+    timed[engine] = 1'b1;
+  endtask
+
+  // The interface puts the engine's input register at t+2 and byte 0's
+  // issue at t+4, so the bubble of a write sampled at t is taken as t+3 or
+  // t+4. A timed case must come out the same for both.
+  function automatic void resolve_timed(input int engine);
+    logic [ENGINE_RECORD_BITS-1:0] records [2][$];
+    int     final_state [2];
+    int     passes [2];
+    chunk_t chunks [$];
+    int     p;
+    chunks = deferred[engine];
+    deferred[engine].delete();
+    timed[engine] = 1'b0;
+    if (chunks.size() == 0)
+      return;
+    for (int k = 0; k < 2; k++) begin
+      if (!engines[engine].scan_alone(chunks, 3 + k, records[k], final_state[k], passes[k]))
+        fail($sformatf("engine %0d: timed byte %0d in state %0d looks up a table word that was never written whole",
+                       engine, engines[engine].undefined_byte, engines[engine].undefined_state));
+    end
+    if (records[0].size() != records[1].size() || final_state[0] != final_state[1])
+      fail($sformatf("engine %0d: the timed case depends on the bubble's edge", engine));
+    else
+      foreach (records[0][i])
+        if (records[0][i] !== records[1][i])
+          fail($sformatf("engine %0d: the timed case depends on the bubble's edge", engine));
+    p = pair(engine, chunks[0].context_number);
+    foreach (records[0][i])
+      expected[p].push_back(cluster_record(cluster_id, engine, records[0][i]));
+    engines[engine].state[chunks[0].context_number] = STATE_BITS'(final_state[0]);
+  endfunction
+
   // The first range of an entry's row takes a new accepted target, in
   // whichever bank holds the row's start word.
   task automatic send_first_range(input int engine, input dfa_group group, input int address, input int k,
@@ -1526,8 +1710,11 @@ module dfa_cluster_2k_tb;
   endtask
 
   task automatic expect_errors(input int engine, input int count, input string what);
-    int records_before;
-    records_before = error_records;
+    errors_since(engine, count, error_records, what);
+  endtask
+
+  // Error records counted from records_before on.
+  task automatic errors_since(input int engine, input int count, input int records_before, input string what);
     for (int waited = 0; waited < 400 && error_sent[engine].size() > 0; waited++)
       @(posedge clk);
     if (error_sent[engine].size() != 0 || error_records - records_before != count)
@@ -1545,6 +1732,10 @@ module dfa_cluster_2k_tb;
     logic [POINTER_BITS-1:0] word;
     logic [POINTER_BITS-1:0] spare;
     logic [POINTER_BITS-1:0] old_word;
+    int                      context_number;
+    int                      chunk_edge;
+    int                      dropped;
+    int                      records_before;
     group = groups[engine];
     first = high_words[engine][0];
     second = high_words[engine][1];
@@ -1590,6 +1781,31 @@ module dfa_cluster_2k_tb;
     if (parities == 0)
       fail($sformatf("engine %0d: no row of word %0d to write a range bank between the halves", engine, first));
 
+    // a table 3 write, chunks of the engine and dropped chunks between the
+    // halves; the high half comes while the first chunk scans
+    word = fresh_word(engine, group, first);
+    context_number = random_range(0, C - 1);
+    dropped = 2;
+    records_before = error_records;
+    start_timed(engine);
+    send_half(engine, first, 1'b0, word);
+    send(random_data(), bad_tag(engine, ERROR_TABLE_CODE));
+    send_chunk(engine, context_number, 1'b1, 15, word_chunk(engine, first));
+    chunk_edge = last_send_edge;
+    send_chunk(engine, context_number, 1'b0, 15, word_chunk(engine, first));
+    send(random_data(), full_slot_tag(engine, context_number));
+    if (C < 16) begin
+      send(random_data(), bad_tag(engine, ERROR_CONTEXT_RANGE));
+      dropped++;
+    end
+    send_at(word[255:128], table_tag(cluster_id, engine, TABLE_POINTER, first, 1'b1, 1'b1), chunk_edge + 10);
+    resolve_timed(engine);
+    if (engines[engine].pointer_table[first] !== word)
+      fail("the model did not write the pair around a table 3 write and data chunks");
+    errors_since(engine, dropped, records_before, "table 3 write and dropped chunks between the halves");
+    wait_quiet(4000, "chunks between the halves");
+    probe_words(engine, first, -1);
+
     // a reset between the halves loses the low half
     word = fresh_word(engine, group, first);
     old_word = engines[engine].pointer_table[first];
@@ -1600,12 +1816,36 @@ module dfa_cluster_2k_tb;
     cycles(RESET_LOW_EDGES);
     reset_request = 1'b0;
     send_half(engine, first, 1'b1, word);
+    check_first_edges(0, "high half after a reset");
     expect_errors(engine, 1, "high half after reset");
     probe_words(engine, first, -1);
     if (engines[engine].pointer_table[first] !== old_word)
       fail("the model wrote a pair across a reset");
     send_half(engine, first, 1'b0, word);
     send_half(engine, first, 1'b1, word);
+    probe_words(engine, first, -1);
+
+    // a low half at the last edge before a reset, its high half at the first after
+    word = fresh_word(engine, group, first);
+    old_word = engines[engine].pointer_table[first];
+    send_half(engine, first, 1'b0, word);
+    reset_request = 1'b1;
+    cycles(RESET_LOW_EDGES);
+    reset_request = 1'b0;
+    send_half(engine, first, 1'b1, word);
+    check_first_edges(0, "high half after a reset");
+    expect_errors(engine, 1, "high half after a reset right behind its low half");
+    if (engines[engine].pointer_table[first] !== old_word)
+      fail("the model wrote a pair across a reset");
+
+    // a whole pair in the first accepting cycles after a reset
+    reset_pulse();
+    send_half(engine, first, 1'b0, word);
+    check_first_edges(0, "low half after a reset");
+    send_half(engine, first, 1'b1, word);
+    check_first_edges(1, "high half after a reset");
+    if (engines[engine].pointer_table[first] !== word)
+      fail("the model did not write the pair after a reset");
     probe_words(engine, first, -1);
 
     // a high half for another address drops the staged half
@@ -1638,7 +1878,8 @@ module dfa_cluster_2k_tb;
     send_half(engine, first, 1'b0, word);
     send_half(engine, second, 1'b0, spare);
     send_half(engine, first, 1'b1, word);
-    expect_errors(engine, 1, "high half after a low half for another address");
+    send_half(engine, second, 1'b1, spare);
+    expect_errors(engine, 2, "high half for the first of two low halves, then for the second");
     probe_words(engine, first, second);
 
     // a second high half after a complete pair
@@ -1648,6 +1889,272 @@ module dfa_cluster_2k_tb;
     send_half(engine, second, 1'b1, fresh_word(engine, group, second));
     expect_errors(engine, 1, "high half after a complete pair");
     probe_words(engine, first, second);
+
+    // a reload that clears bits of the old word
+    old_word = engines[engine].pointer_table[first];
+    word = cleared_word(old_word);
+    send_half(engine, first, 1'b0, word);
+    send_half(engine, first, 1'b1, word);
+    probe_words(engine, first, -1);
+  endtask
+
+  // Every entry without ranges and with the complement of the old default,
+  // accepted, so that a write ORed into the old word shows at every entry.
+  function automatic logic [POINTER_BITS-1:0] cleared_word(input logic [POINTER_BITS-1:0] old_word);
+    logic [POINTER_BITS-1:0] word;
+    logic [31:0]             lost;
+    lost = '0;
+    for (int k = 0; k < ENTRIES_PER_WORD; k++) begin
+      logic [31:0] old_entry;
+      old_entry = old_word[32 * k +: 32];
+      word[32 * k +: 32] = pointer_entry(~old_entry[PTR_DEFAULT_LO +: STATE_BITS], 1'b1, 0, 0, 0);
+      lost |= old_entry & ~word[32 * k +: 32];
+    end
+    if (lost[PTR_DEFAULT_LO +: STATE_BITS] == '0 || lost[PTR_LENGTH_LO +: 8] == '0)
+      fail("the reload clears no default or length bit");
+    return word;
+  endfunction
+
+
+  // STRADDLING PASSES
+  // Byte 0 takes state 0 to entry 5 of pointer word address, byte 2 to
+  // entry 2. Both entries hold a row of 24 ranges that takes byte 200 to
+  // old_target in pass 1. The new word points both at a row that takes byte
+  // 200 to early_target in pass 0 and to late_target in pass 1. A high half
+  // whose bubble falls between the two passes of a byte therefore gives
+  // late_target, which neither word gives alone. The targets share the
+  // dispatcher row, so bytes 1 and 3 (200) follow bytes 0 and 2.
+  int straddle_offsets [4] = '{2, 12, 34, 46};
+  int straddle_targets [4][2];
+
+  task automatic straddle_trials(input int engine);
+    dfa_group                group;
+    range_t                  row [$];
+    range_t                  item;
+    int                      address;
+    int                      high_state;
+    int                      low_state;
+    int                      new_row_state;
+    int                      targets [3];      // old, early, late
+    int                      count;
+    bit                      scatter;
+    logic [POINTER_BITS-1:0] old_word;
+    logic [POINTER_BITS-1:0] new_word;
+    address = random_range(129, 254);
+    high_state = 8 * address + 5;
+    low_state = 8 * address + 2;
+    do
+      new_row_state = random_range(1024, STATES - 1);
+    while (new_row_state >> 3 == address);
+    targets[0] = random_range(1, 1023);
+    do
+      targets[1] = random_range(1, 1023);
+    while (targets[1] == targets[0]);
+    do
+      targets[2] = random_range(1, 1023);
+    while (targets[2] == targets[0] || targets[2] == targets[1]);
+    straddle_targets = '{'{targets[1], targets[1]}, '{targets[2], targets[1]}, '{targets[0], targets[2]},
+                         '{targets[0], targets[0]}};
+
+    // rows
+    count = 1;
+    scatter = 1'b0;
+    group = new(count, scatter);
+    item.accept = 1'b0;
+    item.target = '0;
+    item.upper = 8'd0;
+    item.target = STATE_BITS'(high_state);
+    row.push_back(item);
+    item.upper = 8'd1;
+    item.target = STATE_BITS'(low_state);
+    row.push_back(item);
+    group.set_row(0, 0, 1'b0, row, random_range(0, 5));
+    row.delete();
+    for (int r = 0; r < 24; r++) begin
+      item.upper = 8'(r < 12 ? 10 + r : 228 + r);
+      item.target = STATE_BITS'(r == 12 ? targets[0] : 0);
+      item.accept = (r == 12);
+      row.push_back(item);
+    end
+    group.set_row(high_state, 0, 1'b0, row, 0);
+    row.delete();
+    for (int r = 0; r < 24; r++) begin
+      item.upper = 8'(r < 12 ? 200 + r : 208 + r);
+      item.target = STATE_BITS'(r == 0 ? targets[1] : (r == 12 ? targets[2] : 0));
+      item.accept = (r == 0 || r == 12);
+      row.push_back(item);
+    end
+    group.set_row(new_row_state, 0, 1'b0, row, 0);
+    if (!group.place(random_range(0, 511)))
+      fail("straddle group does not fit the range banks");
+    group.share_row(low_state, high_state, 0, 1'b0);
+    foreach (targets[k])
+      group.share_row(targets[k], 0, 0, 1'b0);
+    group.pack();
+    wait_quiet(2000, "before straddle trials");
+    load_group(engine, group, 1'b0);
+    wait_tables();
+    old_word = group.pointer_image[address];
+    new_word = old_word;
+    new_word[32 * 5 +: 32] = pointer_entry(0, 1'b0, 24, 0, group.row_word[new_row_state]);
+    new_word[32 * 2 +: 32] = new_word[32 * 5 +: 32];
+
+    foreach (straddle_offsets[trial]) begin
+      int                   context_number;
+      int                   chunk_edge;
+      int                   p;
+      logic [DATA_BITS-1:0] data;
+      wait_quiet(2000, "straddle trial");
+      send_half(engine, address, 1'b0, old_word);
+      send_half(engine, address, 1'b1, old_word);
+      cycles(20);
+
+      // records wait at the port until the model has seen the high half
+      ready_mode = 0;
+      context_number = random_range(0, C - 1);
+      start_timed(engine);
+      send_half(engine, address, 1'b0, new_word);
+      cycles(2);
+      data = random_data();
+      data[31:0] = {8'd200, 8'd1, 8'd200, 8'd0};
+      send_chunk(engine, context_number, 1'b1, 3, data);
+      chunk_edge = last_send_edge;
+      send_at(new_word[255:128], table_tag(cluster_id, engine, TABLE_POINTER, address, 1'b1, 1'b1),
+              chunk_edge + straddle_offsets[trial]);
+      resolve_timed(engine);
+
+      // the model against the rows worked by hand
+      p = pair(engine, context_number);
+      if (expected[p].size() != 2
+          || expected[p][0][REC_STATE_LO +: STATE_BITS] != straddle_targets[trial][0]
+          || expected[p][1][REC_STATE_LO +: STATE_BITS] != straddle_targets[trial][1])
+        fail($sformatf("engine %0d: the model gives %0d records for a high half %0d edges after the chunk, expected targets %p",
+                       engine, expected[p].size(), straddle_offsets[trial], straddle_targets[trial]));
+      $display("straddle engine %0d: high half %0d edges after the chunk, targets %0d and %0d (old %0d, early %0d, late %0d)",
+               engine, straddle_offsets[trial], straddle_targets[trial][0], straddle_targets[trial][1],
+               targets[0], targets[1], targets[2]);
+      ready_mode = 1;
+    end
+    wait_quiet(2000, "straddle trials");
+  endtask
+
+  // BUBBLES
+  // Twelve contexts keep every issue slot of one engine busy with bytes that
+  // all accept in one pass, so every write that takes a bubble leaves one
+  // edge without a match record at the port, and nothing else leaves one.
+  // The writes go to words that no lookup reads. The edge of each gap is
+  // held to the write's sample edge plus a delay that must be the same for
+  // every write, and 3 or 4 (the engine's input register is at t+2 and
+  // byte 0 of a chunk sampled with the write issues at t+4).
+  localparam int LOW_A = 0, HIGH_A = 1, LOW_B = 2, HIGH_B = 3, RESERVED = 4, BAD_CHUNK = 5, EVEN = 6, ODD = 7,
+                 GAP = 8;
+  int bubble_plan [] = '{GAP, GAP, LOW_A, GAP, RESERVED, GAP, HIGH_A, GAP, HIGH_A, GAP, BAD_CHUNK, GAP,
+                         LOW_B, HIGH_A, GAP, HIGH_B, GAP, EVEN, ODD, GAP, LOW_A, LOW_A, HIGH_A, GAP,
+                         LOW_A, RESERVED, HIGH_A, GAP, LOW_B, BAD_CHUNK, HIGH_B, GAP, LOW_A, HIGH_A, GAP,
+                         GAP, GAP};
+
+  task automatic feed_engine(input int engine, input int count);
+    for (int n = 0; n < count; n++) begin
+      int choices [$];
+      for (int c = 0; c < C; c++)
+        if (credits[pair(engine, c)] > 0)
+          choices.push_back(c);
+      if (choices.size() == 0)
+        @(posedge clk);
+      else
+        send_chunk(engine, choices[random_range(0, choices.size() - 1)], random_percent(5), 15, random_data());
+    end
+  endtask
+
+  task automatic bubble_timing(input int engine);
+    dfa_group group;
+    int       word_a;
+    int       word_b;
+    int       even_word;
+    int       odd_word;
+    int       first_write;
+    int       last_write;
+    int       column;
+    int       delay;
+    bit       seen [int];
+    int       holes [$];
+    int       gaps [$];
+    string    hole_list;
+    if (C < LOOP_STAGES)
+      fail($sformatf("%0d contexts can't fill the issue slots of an engine", C));
+    group = accept_all_group(random_range(2, 8));
+    wait_quiet(2000, "before bubbles");
+    load_group(engine, group, 1'b0);
+    wait_tables();
+    do
+      word_a = random_range(0, 255);
+    while (group.pointer_used[word_a]);
+    do
+      word_b = random_range(0, 255);
+    while (group.pointer_used[word_b] || word_b == word_a);
+    do
+      even_word = random_range(0, 255);
+    while (group.even_used[even_word]);
+    do
+      odd_word = random_range(0, 255);
+    while (group.odd_used[odd_word]);
+
+    ready_mode = 1;
+    logged_reset();
+    logging = 1'b1;
+    watched_engine = engine;
+    bubble_edges.delete();
+    unbubbled_writes = 0;
+    first_write = -1;
+    foreach (bubble_plan[i]) begin
+      case (bubble_plan[i])
+        GAP:       feed_engine(engine, 24);
+        LOW_A:     send(random_data(), table_tag(cluster_id, engine, TABLE_POINTER, word_a, 1'b0, 1'b1));
+        HIGH_A:    send(random_data(), table_tag(cluster_id, engine, TABLE_POINTER, word_a, 1'b1, 1'b1));
+        LOW_B:     send(random_data(), table_tag(cluster_id, engine, TABLE_POINTER, word_b, 1'b0, 1'b1));
+        HIGH_B:    send(random_data(), table_tag(cluster_id, engine, TABLE_POINTER, word_b, 1'b1, 1'b1));
+        RESERVED:  send(random_data(), bad_tag(engine, ERROR_TABLE_CODE));
+        BAD_CHUNK: send(random_data(), bad_tag(engine, C < 16 ? ERROR_CONTEXT_RANGE : ERROR_TABLE_CODE));
+        EVEN:      send(random_data(), table_tag(cluster_id, engine, TABLE_EVEN, even_word, 1'b0, 1'b1));
+        ODD:       send(random_data(), table_tag(cluster_id, engine, TABLE_ODD, odd_word, 1'b0, 1'b1));
+        default: ;
+      endcase
+      if (bubble_plan[i] != GAP) begin
+        if (first_write < 0)
+          first_write = last_send_edge;
+        last_write = last_send_edge;
+      end
+    end
+    logging = 1'b0;
+    watched_engine = -1;
+    wait_quiet(4000, "bubbles");
+
+    // gaps in the engine's match records against the writes
+    column = column_of(engine);
+    foreach (log_record_edge[i])
+      if (log_record_engine[i] == engine && log_record_kind[i] == KIND_MATCH)
+        seen[log_record_edge[i]] = 1'b1;
+    for (int x = first_write - 8 + 12 - column; x <= last_write + 16 + 12 - column; x++)
+      if (!seen.exists(x))
+        holes.push_back(x);
+    foreach (bubble_edges[i])
+      gaps.push_back(bubble_edges[i] + 12 - column);
+    delay = (holes.size() > 0 && gaps.size() > 0) ? holes[0] - gaps[0] : -1;
+    foreach (holes[i])
+      hole_list = {hole_list, $sformatf(" %0d", holes[i])};
+    $display("bubbles engine %0d: %0d writes with a bubble, %0d dropped without one, record gaps at edges%s, bubble %0d edges after the sample",
+             engine, bubble_edges.size(), unbubbled_writes, hole_list, delay);
+    if (holes.size() != gaps.size())
+      fail($sformatf("engine %0d: %0d gaps in the match records for %0d writes with a bubble (sampled at %p)",
+                     engine, holes.size(), gaps.size(), bubble_edges));
+    else if (delay < 3 || delay > 4)
+      fail($sformatf("engine %0d: the first gap comes %0d edges after its write's bubble could issue at t+3",
+                     engine, delay - 3));
+    else
+      foreach (holes[i])
+        if (holes[i] - gaps[i] != delay)
+          fail($sformatf("engine %0d: gap at edge %0d for the write sampled at edge %0d, %0d edges off the first gap's delay",
+                         engine, holes[i], bubble_edges[i], holes[i] - gaps[i] - delay));
   endtask
 
   task automatic test_pointer_halves();
@@ -1662,7 +2169,16 @@ module dfa_cluster_2k_tb;
     ready_mode = 1;
     for (int e = 0; e < ENGINES; e++)
       pointer_halves(e, groups);
+
+    // one engine of a south and one of a north column
+    straddle_trials(random_range(0, COLUMNS - 1));
+    straddle_trials(COLUMNS + random_range(0, COLUMNS - 1));
+    bubble_timing(random_range(0, COLUMNS - 1));
+    bubble_timing(COLUMNS + random_range(0, COLUMNS - 1));
     finish_run();
+    $display("pointer halves: %0d code 4 records held to the interface's format", half_records_checked);
+    if (half_records_checked < 7 * ENGINES)
+      fail($sformatf("only %0d code 4 records reached the format check", half_records_checked));
   endtask
 
   // WRITE WHILE SCAN
@@ -2269,6 +2785,7 @@ module dfa_cluster_2k_tb;
     log_credit_context.delete();
     log_record_edge.delete();
     log_record_engine.delete();
+    log_record_kind.delete();
     log_east_edge.delete();
     foreach (records_per_engine[e])
       records_per_engine[e] = 0;
