@@ -647,7 +647,9 @@ is for the same word address; the staging register is then empty again.
 
 Every table write that is not dropped takes an issue bubble as in Table
 writes, a low half included. A write dropped with error code 3 or 4 takes
-none. The high half writes the pointer table one cycle after issue.
+none. A table write sampled at the west port at edge *t* takes the issue
+slot of edge *t*\+3, at which no lookup enters the loop, in every product.
+The high half writes the pointer table one cycle after issue.
 
 Engine record
 ~~~~~~~~~~~~~
