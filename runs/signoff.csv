@@ -35,6 +35,26 @@ cluster_1g,setup_slack_ns,0.052556
 cluster_1g,synth_cells,4909
 cluster_1g,timed_endpoints,11558
 cluster_1g,wire_length_um,152159
+cluster_2k,bench_accept_all_cluster_gbps,7.201
+cluster_2k,bench_accept_all_engine_gbps,7.201
+cluster_2k,bench_cycles,4382
+cluster_2k,bench_latency_match_register_to_port,5
+cluster_2k,bench_latency_west_to_east,4
+cluster_2k,bench_latency_west_to_match_port,16
+cluster_2k,bench_long_rows_gbps,49.087
+cluster_2k,bench_throughput_gbps,57.606
+cluster_2k,cell_area_um2,1216.53
+cluster_2k,core_area_um2,8735.58
+cluster_2k,die_area_um2,123378
+cluster_2k,excepted_endpoints,0
+cluster_2k,exceptions,2
+cluster_2k,hold_slack_ns,0.011842
+cluster_2k,period_ns,1.111
+cluster_2k,power_mw,189.591
+cluster_2k,setup_slack_ns,0.102388
+cluster_2k,synth_cells,4898
+cluster_2k,timed_endpoints,11550
+cluster_2k,wire_length_um,151824
 cluster_eco,bench_accept_all_cluster_gbps,7.201
 cluster_eco,bench_accept_all_engine_gbps,7.201
 cluster_eco,bench_cycles,4160
@@ -89,3 +109,23 @@ engine_1g,setup_slack_ns,0.009092
 engine_1g,synth_cells,12670
 engine_1g,timed_endpoints,25878
 engine_1g,wire_length_um,130293
+engine_2k,bench_accept_all_cluster_gbps,7.201
+engine_2k,bench_accept_all_engine_gbps,7.201
+engine_2k,bench_cycles,4382
+engine_2k,bench_latency_match_register_to_port,5
+engine_2k,bench_latency_west_to_east,4
+engine_2k,bench_latency_west_to_match_port,16
+engine_2k,bench_long_rows_gbps,49.087
+engine_2k,bench_throughput_gbps,57.606
+engine_2k,cell_area_um2,3334.43
+engine_2k,core_area_um2,12416.6
+engine_2k,die_area_um2,13107.7
+engine_2k,excepted_endpoints,0
+engine_2k,exceptions,2
+engine_2k,hold_slack_ns,0.012899
+engine_2k,period_ns,1.111
+engine_2k,power_mw,23.1554
+engine_2k,setup_slack_ns,0.0328
+engine_2k,synth_cells,13174
+engine_2k,timed_endpoints,26912
+engine_2k,wire_length_um,136390
