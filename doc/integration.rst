@@ -654,3 +654,64 @@ Scan shift keeps the 900 MHz grade's budgets. Figures are from flat timing of
 both sign-off runs' netlists and parasitics at the slow corner (release 2.1
 run), where the worst setup slack is +31.6 ps and the worst hold slack
 +12.3 ps at the fast corner, both on the top.
+
+BENCH-DFA 2K
+------------
+
+BENCH-DFA 2K takes the 900 MHz cluster's place with the same outline, pins,
+layers, clock entry, chain connections, reset, scan and port timing as
+described above for the 900 MHz grade, so the chip's floorplan and supply
+grid take it unchanged. Its engine keeps the 900 MHz engine's outline and
+budgets. The differences the chip sees are the formats and the power.
+
+- Formats: the pointer table has 256-bit words of eight entries, states are
+  11 bits, a pointer word is written as two table writes (tag bit 28 selects
+  the half, low half first), and a high half without its low half is dropped
+  with error code 4 (doc/interface.rst, BENCH-DFA 2K). The table compiler
+  must emit both halves of every pointer word, and the aggregator must read
+  the match record's target state from bits 13:3.
+- Views: ``make handoff`` also writes the same set of views as the table
+  above into build/2k/handoff/, with the same checks. The engine's abstract
+  and its Liberty views at three corners are the derivative's own. Its GDS
+  leaves both SRAM macros as black boxes.
+- After a scan test the tables, both halves of every pointer word included,
+  must be loaded again after the reset.
+
+The derivative's IR drop, measured as above at its own workload power with
+7.0 mW for each 256x256 and 3.5 mW for each 256x128 (run record BENCH-DFA 2K
+1, working build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - BENCH-DFA 2K
+   * - engine
+     - 1.0%
+     - 0.75%
+   * - top
+     - 2.0%
+     - 1.51%
+
+.. list-table:: BENCH-DFA 2K cluster power, mW at TT
+   :header-rows: 1
+
+   * - Mode
+     - BENCH-DFA 2K
+   * - workload, sign-off
+     - 189.59
+   * - workload, the project's script
+     - 188.08
+   * - idle
+     - 129.46
+   * - scan shift at 100 MHz
+     - 139.64
+   * - of each mode, the SRAMs' fixed figure
+     - 112.00
+
+The chip's supply plan for the derivative allows 190 mW a cluster on the
+sign-off workload. Idle power is mostly the SRAMs' fixed figure, since every
+SRAM clock is gated by its reads and writes. Sign-off powers all eight
+engines with engine 0's activity; the project's script gives each engine its
+own.

@@ -349,3 +349,27 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - 1 GHz flat +31.6 / +12.3 ps, 166.00 mW (idle 102.83, shift 111.17), 64.000 Gb/s; hand-off 12 and 18 SDC rows within 0.05 ps
+   * - BENCH-DFA 2K engine at placement, floorplan 1 (``derivative_2k_1``)
+     - placement
+     - +72.0
+     - 0
+     -
+     - 0
+     -
+     - start 65.9%, placed 70.7%; hottest spot 93% at the pointer's pin edge
+   * - BENCH-DFA 2K engine, first sign-off (``derivative_2k_1``)
+     - sign-off, FAIL in the function checks
+     - +30.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - four bench runs: pairs split by another engine's transfer gave error code 4; the low half's address moved to the free clock
+   * - BENCH-DFA 2K engine and cluster with --record (``derivative_2k_1``)
+     - sign-off, PASS at both levels
+     - +32.8 / +102.4
+     - 0
+     - +12.9 / +11.8
+     - 0
+     - 0
+     - cluster 189.59 mW (at most 190), IR 0.75% + 1.51%, flat +86.4 / +10.0 ps, 57.606 Gb/s
