@@ -373,3 +373,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - cluster 189.59 mW (at most 190), IR 0.75% + 1.51%, flat +86.4 / +10.0 ps, 57.606 Gb/s
+   * - release 3.0, make signoff with --release, make handoff and the derivative's power on 5cb11c7 (``release_8``)
+     - sign-off, PASS at every level of all three products, release bars
+     - 2K +32.8 / +102.4; others as release 2.1
+     - 0
+     - 2K +12.9 / +11.8; others as release 2.1
+     - 0
+     - 0
+     - 2K flat +86.4 / +10.0 ps, 189.59 mW (idle 129.46, shift 139.64), 57.606 Gb/s; earlier DEFs equal release 2.1's
