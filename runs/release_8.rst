@@ -118,3 +118,25 @@ The derivative's figures equal those of the working build. Its SRAM figures
 rest on typical-only views and are estimates. The bus toggles of the power
 breakdown were not counted for the derivative (the probe has the 1,024-state
 engine's widths).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 5cb11c7 passed in 32 min 25 s, under the
+40-minute aim for three products, with ``make handoff`` and the power
+targets of the release run beside it for its first 25 minutes, so the times
+are upper bounds. ``make check`` wrote the time of each part::
+
+   397 s  make check-function
+   270 s  make eco-function
+   514 s  make GRADE=1g check-function
+     8 s  make GRADE=1g verify-gate-cases
+   550 s  make GRADE=2k check-function
+   126 s  make check-engine
+    75 s  make check-cluster
+
+The function checks (testbench, coverage and mutants of both levels) take
+29 of the 32 minutes, a little over 9 minutes for each product. The flow
+through placement, the equivalence proof and the early checks take 3.
+Release 2.1's rise over 20 minutes was not looked into further; these parts
+were not timed on a machine to itself.
