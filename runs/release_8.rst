@@ -140,3 +140,22 @@ The function checks (testbench, coverage and mutants of both levels) take
 through placement, the equivalence proof and the early checks take 3.
 Release 2.1's rise over 20 minutes was not looked into further; these parts
 were not timed on a machine to itself.
+
+Worst paths of BENCH-DFA 2K
+---------------------------
+
+From the release run's sign-off reports, func mode, setup at the slow corner
+and hold at the fast one (ns)::
+
+   engine_2k  setup 0.0328 match_ready -> u_queue.count[3]
+                    0.0329 match_ready -> u_queue.g_entry[1].u_gate.u_icg
+   engine_2k  hold  0.0129 u_store.g_context[11].g_slot[0].flow[15] -> u_queue.g_entry[0].record[17]
+   cluster_2k setup 0.1024 match_ready -> g_column[3].u_match.u_tail_gate.u_icg
+                    0.1058 match_ready -> match_sequence[1]
+                    0.1106 cluster_id[0] -> g_column[3].u_tap.u_clock_gate.u_icg
+   cluster_2k hold  0.0118 g_column[0].u_match.tail_data[59] -> g_column[0].u_match.out_data[59]
+
+Both levels' worst setup paths start at ``match_ready``, as in the 900 MHz
+grade. The derivative's new paths (the pointer read through the eight-entry
+select, the staging register into the 256x256's data pins) are not among
+the worst.
