@@ -156,6 +156,7 @@ and hold at the fast one (ns)::
    cluster_2k hold  0.0118 g_column[0].u_match.tail_data[59] -> g_column[0].u_match.out_data[59]
 
 Both levels' worst setup paths start at ``match_ready``, as in the 900 MHz
-grade. The derivative's new paths (the pointer read through the eight-entry
-select, the staging register into the 256x256's data pins) are not among
-the worst.
+grade. Of the derivative's new paths, the eight-entry select into
+``u_loop.l2_second_needed`` keeps +92.9 ps and ``l2_first_needed`` +193.3 ps
+at the slow corner, and the write path into the 256x256's address pins over
+500 ps.
