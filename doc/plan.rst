@@ -1482,10 +1482,12 @@ next two to try are:
   channel of cells, then the even bank facing the same channel, and the odd
   bank mirrored to face a 1.35-um routing gap at the core's east edge.
 
-If three different floorplans of this outline miss routing or timing, we
-record the best and plan a taller engine at 54% starting utilization: the
+Floorplan 1 routed without overflow or violation and met timing at both
+levels (run record BENCH-DFA 2K 1), so floorplans 2 and 3 were not tried. If
+three different floorplans of this outline had missed routing or timing, we
+would have recorded the best and planned a taller engine at 54% starting utilization: the
 width of floorplan 1 with two 14-um channels, and a height from the measured
-cells. The cluster's outline and pins would then follow from it.
+cells, with the cluster's outline and pins following from it.
 
 Power
 ~~~~~
