@@ -55,6 +55,12 @@ load_ff = 5.0
 figure = "bench_throughput_gbps"
 min = 64.0
 
+# The chip's supply plan was made for four 900 MHz clusters: at most the
+# 900 MHz grade's 173.97 mW a cluster on the sign-off workload.
+[[goal]]
+figure = "power_mw"
+max = 173.97
+
 # The chip's floorplan keeps the 900 MHz grade's outline (363.53 x 339.39 um,
 # 123,378 um2).
 [[goal]]
