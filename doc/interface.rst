@@ -7,8 +7,8 @@ A transfer on a valid/ready pair happens at an edge where both are high.
 Bit 0 of every bus is its least significant bit, and byte *i* of a chunk is
 ``data[8i+7:8i]``.
 
-Sizes come from the package ``dfa_pkg``. ``CONTEXTS`` is the number of flow
-contexts per engine; the tables below use *C* for it.
+Sizes come from the package ``dfa_pkg``. ``CONTEXTS``, the number of flow
+contexts per engine, is 12 in every product; the text below calls it *C*.
 
 Cluster ports
 -------------
@@ -28,7 +28,8 @@ Cluster ports
      - Synchronous reset, active low, from the chip's reset synchronizer.
    * - ``cluster_id[1:0]``
      - in
-     - Position of this cluster on the chain. Static while out of reset.
+     - Position of this cluster on the chain. Static, except from the fourth
+       edge at which ``rst_n`` is sampled low until the end of that reset.
    * - ``west_valid``
      - in
      - A chunk is on ``west_data`` and ``west_tag``. No ready: every chunk is
@@ -376,7 +377,7 @@ engine; table writes go the same way with ``chunk_write`` set.
 Pass-through. The chunk that the ingress register samples goes east
 through P1, P2 and the egress register, which load only with a chunk. While
 ``east_valid`` is low, ``east_data`` and ``east_tag`` therefore keep the
-last chunk passed east.
+last chunk passed east since the last reset.
 
 Context store. Each context has two chunk slots. A data chunk for context
 *x* below *C* fills a free slot of *x*; the context scans its slots in
@@ -396,9 +397,11 @@ included, with one write port. A context issues only while the free entries
 exceed the lookups in the loop. An error record is queued only while the
 free entries exceed the lookups in the loop plus the lookup issued in the
 same cycle, and only in a cycle in which write-back writes no record. An
-error that can't be queued then is dropped and counted. The count saturates
-at 1,023, rides in the next error record that is queued, and restarts from
-0. A match record is never dropped.
+error of a transfer sampled at the west port at edge *t* is queued or
+counted at edge *t*\+3, against the lookups in the loop, the issue and the
+write-back of that edge. An error that can't be queued then is dropped and
+counted. The count saturates at 1,023, rides in the next error record that
+is queued, and restarts from 0. A match record is never dropped.
 
 Credits. When write-back finishes the last byte of a chunk, its slot frees
 and the engine adds a pending credit for the context. Pending credits are
@@ -408,25 +411,28 @@ two pending credits per context.
 Table writes. A table write takes the next issue slot as a bubble, ahead
 of any ready context, and writes the pointer table one cycle after issue or a
 range bank three cycles after issue, in the loop stage where lookups read the
-same table, so writes never collide with reads. The engine accepts one table
-write per cycle.
+same table, so writes never collide with reads. A table write sampled at the
+west port at edge *t* takes the issue slot of edge *t*\+3. A write to table
+3 takes none. The engine accepts one table write per cycle.
 
 Match merger. Column *j* has a station M\ *j* that merges the records of
 engines *j* and *j*\+4 with the stream from M\ *j*-1 into a two-entry FIFO.
 The ready that a station gives to each source depends only on its own
 registers and on the sources' valids. Station *j* serves its two engines and
 the west stream in a repeating order of 2\ *j*\+2 turns, in which the west
-stream has 2\ *j* turns; a turn whose source has no record passes to the next
-source that has one. Under sustained contention every engine gets one
-eighth of the match port. M3 drives ``match_*`` through a skid buffer, so
-``match_ready`` goes only to registers.
+stream has 2\ *j* turns; a turn whose source has no record passes to the
+next source that has one. Under sustained contention every engine gets one
+eighth of the match port. While records wait and ``match_ready`` is high, M3
+transfers one record every cycle. M3 drives ``match_*`` through a skid
+buffer, so ``match_ready`` goes only to registers.
 
 Latencies
 ---------
 
 Latencies count rising edges from the edge that samples the west port
-(edge *t*) or that loads an engine's match output register (edge *m*) to the
-edge at which the destination samples.
+(edge *t*), that loads an engine's match output register (edge *m*) or that
+writes back the last byte of a chunk (edge *b*) to the edge at which the
+destination samples.
 
 .. list-table::
    :header-rows: 1
@@ -445,13 +451,19 @@ edge at which the destination samples.
      - 5
      - M\ *j* at *m*\+1, then one edge per station; sampled at
        *m*\+5-*j* for column *j*
+   * - Write-back of a chunk's last byte to its credit on the own lane of
+       ``west_credit``
+     - none
+     - sampled at *b*\+6+*j* for an engine in column *j*, with the cluster
+       idle
 
 Inside an idle engine the lookup of byte 0 of a chunk stored at edge
 *t*\+3 is issued into the loop at *t*\+4 and written back at *t*\+11, and a
 record that write-back writes into an empty queue loads the match output
 register at that edge, so *m* = *t*\+11. With the whole cluster idle, a
 chunk sampled at edge *t* whose byte 0 accepts gives a record that the
-aggregator samples at edge *t*\+16-*j* for an engine in column *j*. The
+aggregator samples at edge *t*\+16-*j* for an engine in column *j*, and
+the credit of a one-byte chunk is sampled at edge *t*\+17+*j*. The
 testbench checks these counts.
 
 Order where requests meet
@@ -485,6 +497,9 @@ Order where requests meet
      - Dropped, error code 2, no credit. The stored chunks are unaffected.
    * - Table write to table 3
      - Dropped, error code 3.
+   * - Byte whose passes straddle a table write
+     - Each pass reads the tables as they stand at its own issue, so the
+       byte's transition can combine the old and the new table.
    * - Error record and lookup issue in one cycle
      - The lookup issues if the free entries exceed the lookups in the loop.
        The error record is queued only if they also exceed the lookups in
@@ -504,18 +519,14 @@ stations and engines, never deeper than the data path to the same register.
   error count. The table contents are kept, but a table write in flight may
   be lost.
 - From the fourth rising edge at which ``rst_n`` is sampled low, and for as
-  long as it stays low, ``match_valid``, ``east_valid``, the own lane's valid
+  long as it stays low, ``match_valid``, ``east_valid``, every lane's valid
   of ``west_credit``, ``credit_valid`` and the engines' ``match_valid`` are
   low.
 - A cluster reset is chain-wide: the source restarts with two credits for
   each context, and the credits in flight on every lane are lost.
-- The pass-through registers load at every edge while their reset is
-  asserted. The west bus sampled at edge *w*, valid or not, then reaches
-  ``east_data`` and ``east_tag`` for the sample at edge *w*\+4 when
-  ``rst_n`` is sampled low at edges *w*-1 and *w*\+1. A chunk sampled at the
-  first low edge also reaches them, with ``east_valid`` low. Otherwise they
-  hold as in normal operation, so after reset they keep the west bus of the
-  next-to-last low edge until the first chunk arrives.
+- While ``east_valid`` is low, ``east_data`` and ``east_tag`` have no
+  meaning from the first edge at which ``rst_n`` is sampled low until the
+  first chunk after the reset is passed east.
 - The west port and ``east_credit`` take their first transfer at the second
   rising edge at which ``rst_n`` is sampled high. An engine's ``chunk_*``
   port likewise takes its first transfer at the second rising edge at which
@@ -645,11 +656,9 @@ is for the same word address; the staging register is then empty again.
   the new word after it (Order where requests meet). It never sees a word of
   which only one half is new.
 
-Every table write that is not dropped takes an issue bubble as in Table
-writes, a low half included. A write dropped with error code 3 or 4 takes
-none. A table write sampled at the west port at edge *t* takes the issue
-slot of edge *t*\+3, at which no lookup enters the loop, in every product.
-The high half writes the pointer table one cycle after issue.
+A low half takes an issue bubble like every other table write (Table
+writes); a high half dropped with error code 4 takes none. The high half
+writes the pointer table one cycle after issue.
 
 Engine record
 ~~~~~~~~~~~~~
@@ -729,9 +738,6 @@ Order where requests meet in BENCH-DFA 2K
      - Written in its bubble; lookups issued before it read the old word,
        lookups after it the new word. Rule groups must still be loaded while
        the engine's contexts hold no chunk, so that no flow sees two tables.
-   * - Byte whose passes straddle a table write
-     - Each pass reads the tables as they stand at its own issue, so the
-       byte's transition can combine the old and the new table.
    * - Table 3 write or data chunk between the two halves
      - No effect on the staged half.
 

@@ -5,7 +5,7 @@ BENCH-DFA is the regular-expression cluster of the payload spine. It holds
 eight identical DFA engines (``dfa_engine``, instances ``u_engine0`` to
 ``u_engine7``) and a shared top (``dfa_cluster``) in ASAP7 at 900 MHz
 (1111 ps). The chip chains four clusters. Each engine runs one compiled rule
-group of up to 1,024 states over eight interleaved flow contexts and scans one
+group of up to 1,024 states over twelve interleaved flow contexts and scans one
 byte per cycle, so a cluster scans 8 bytes x 900 MHz = 57.6 Gb/s.
 
 Ports, formats, ordering, latencies and reset behaviour are specified in
