@@ -381,3 +381,11 @@ SRAMs rest on their typical-only view and are estimates.
      - 0
      - 0
      - 2K flat +86.4 / +10.0 ps, 189.59 mW (idle 129.46, shift 139.64), 57.606 Gb/s; earlier DEFs equal release 2.1's
+   * - 1 GHz cluster against the power goal of its limits, with --release and with --record (``grade_1g_power_goal_1``)
+     - sign-off, PASS at both levels of the grade, release bars
+     - +9.1 / +52.6
+     - 0
+     - +14.6 / +12.3
+     - 0
+     - 0
+     - 165.999 mW against the goal of at most 173.97 mW; every recorded figure as release 2.1
