@@ -454,7 +454,7 @@ destination samples.
    * - Write-back of a chunk's last byte to its credit on the own lane of
        ``west_credit``
      - none
-     - sampled at *b*\+6+*j* for an engine in column *j*, with the cluster
+     - sampled at *b*\+4+*j* for an engine in column *j*, with the cluster
        idle
 
 Inside an idle engine the lookup of byte 0 of a chunk stored at edge
@@ -463,8 +463,8 @@ record that write-back writes into an empty queue loads the match output
 register at that edge, so *m* = *t*\+11. With the whole cluster idle, a
 chunk sampled at edge *t* whose byte 0 accepts gives a record that the
 aggregator samples at edge *t*\+16-*j* for an engine in column *j*, and
-the credit of a one-byte chunk is sampled at edge *t*\+17+*j*. The
-testbench checks these counts.
+the credit of a one-byte chunk whose byte takes one pass is sampled at
+edge *t*\+15+*j*. The testbench checks the count to the aggregator.
 
 Order where requests meet
 -------------------------
